@@ -1,0 +1,608 @@
+==================
+WDEC specification
+==================
+
+WDEC is the weight decompressor of an inference accelerator. It takes chunks of
+1,024 BF16 weights from a 512-bit AXI4-Stream and writes 512-bit words of 32
+weights, each tagged with its 16-bit weight-buffer row. Signs and mantissas arrive
+raw in a byte plane, and exponents arrive as a length-limited canonical Huffman
+stream or, for a chunk that does not compress, as raw bytes. Weights are
+decoded bit-exact.
+
+The block is built on ASAP7 with the yield-approved cell list. It is a top level,
+``wdec_top``, that holds ``NUM_LANES`` copies of one hardened lane partition,
+``wdec_lane``. ``NUM_LANES`` is 8 and may be set to 6 after the first synthesis
+(see `Sizing`_). The sizes in this document assume eight lanes. The ports,
+registers and chunk format are specified in *WDEC interface*, and the chip-level
+rules in *WDEC integration*.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - ``clk``
+     - 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, with hold also met at FF
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+   * - Throughput
+     - 4 weights per lane per cycle plus one cycle per escape, at least 99.5% of
+       that on the workload run
+   * - Cells
+     - about 222,000 placed, with no banned cell in any netlist
+   * - Macros
+     - 40 ``fakeram7_128x64``, five in each lane
+   * - Static IR drop
+     - 3% per rail over both levels
+
+Measured figures are not part of this document. They are kept in the results
+table of the README and in the run records under ``runs/``.
+
+
+Data flow
+---------
+
+You send each chunk as one packet: a header beat, 16 beats of the raw byte plane
+and up to 16 beats of the exponent stream, with raw and exponent beats alternating
+while both remain. Up to eight packets are open at once, one for each value of
+``s_axis_tid``, and their beats are interleaved. The dispatcher checks each header,
+assigns the chunk to a slot of a lane and sends its beats down the broadcast
+pipeline to that lane. The lane stores the raw plane and the exponent stream in its
+SRAMs, decodes four codewords a cycle, joins each exponent with its sign and
+mantissa and offers finished words to the merge pipeline, which carries them east to
+the output.
+
+A lane writes each SRAM 64 bits a cycle, so it takes eight cycles to store a beat
+and can absorb one raw and one exponent beat in eight cycles. This is why
+packets are interleaved and why raw and exponent beats alternate. At eight lanes the
+block finishes one chunk per 32 cycles on average, so a chunk with ``E`` exponent
+beats needs ``17 + E`` beats in 32 cycles. A chunk of five exponent beats needs
+22 x 512 / 32 = 352 bits a cycle. A raw-exponent chunk has 33 beats, one more than
+the port carries in 32 cycles, so raw traffic at eight lanes is limited by the input
+port to 32 x 32 / 33, about 31 weights a cycle.
+
+Chunk slots are granted by credit. The source starts with ``2 x NUM_LANES``
+credits, spends one on each header and gets one back for each cycle in which
+``s_axis_credit`` is 1. A header sent with a credit always finds a free slot, so a
+busy lane does not hold the single ``s_axis_tready`` low.
+
+Words of one chunk leave in row order. Words of chunks whose rows overlap leave in
+the header order of those chunks, and words of other chunks interleave freely.
+
+
+Decoding method
+---------------
+
+The lane uses the all-initial-state method of "High-throughput reconstruction of
+Huffman-coded images" by Lin and Messerschmitt (section 2.1). The codeword length
+is decoded in parallel at every bit offset of a window, and the results are then
+joined by following codeword boundaries from a known start.
+
+The exponent stream passes through a 64-bit window that steps by 32 bits. For each
+of the 64 offsets, the length decode finds the codeword length (an escape counts as
+its code plus 8 raw bits) and the next-codeword offset, and from those the two- and
+four-codeword jumps. The values for the next 32 offsets are ready one word before
+the window steps. The bit pointer always stays in the lower half of the window. Four
+codes of at most 8 bits that start below offset 32 end inside the window, so each
+cycle yields four codewords. A group that an escape carries past the window takes
+one extra cycle, which the throughput target allows.
+
+The pointer recurrence is the only loop that must close in one cycle. It holds one
+32:1 selection of a registered four-codeword jump, the decision to step the window
+and the fanout of that step. The step drives the enables of clock gates on the
+window and jump registers, to avoid fanning out to thousands of multiplexer selects.
+The four codeword offsets of a group are found one stage later by chained selection
+over the registered next offsets, outside the loop. Four chained 64:1 selections
+take about 340 ps each at the slow corner and cannot close in one cycle.
+
+The next chunk's window and jumps are prepared behind the current chunk while it is
+decoded. When the next chunk is already captured, at most one idle cycle falls
+between the last group of one chunk and the first group of the next, and the pointer
+restart stays within the loop budget.
+
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - Dispatcher
+     - Takes the stream through a two-entry skid buffer with a registered
+       ``s_axis_tready``. Checks each header, derives the beat count, assigns a
+       slot and keeps the TID-to-slot map until TLAST. Records the wait mask of
+       each chunk, drops bad chunks, returns credits and sends an ABORT beat when a
+       chunk is dropped after it took a slot. Holds four beat credits for each lane.
+   * - Broadcast pipeline
+     - One register stage per lane column along the spine. Carries the beat, its
+       kind and slot, the lane select and the hold level of each slot.
+   * - Merge pipeline
+     - One stage per column, flowing east. Each stage passes the upstream word or
+       takes a word from one of its two lanes. Arbitration is work-conserving and
+       serves each lane at least once every ``NUM_LANES`` cycles. A skid buffer at
+       the east end registers ``wb_valid`` and ``wb_ready`` and marks a chunk
+       complete when its last word is accepted.
+   * - APB register file
+     - APB4 slave on ``pclk`` with control, status, error, snapshot and table
+       staging registers.
+   * - Loader and status
+     - Carries the table load, snapshot and error clear commands into the ``clk``
+       domain, injects table beats, and keeps ``TABLE_VALID``, the sticky error
+       bits and the counters.
+   * - Reset and clock control
+     - Reset synchronizers of both domains, the pipelined lane reset, and the clock
+       gates.
+
+The spine has one register stage per lane column on each of the broadcast, merge,
+credit return, status and lane reset paths. Each lane-facing signal at the top is launched or
+captured by a spine register in that lane's column.
+
+
+Lane units
+----------
+
+A lane holds two chunk slots. Each slot owns a raw-plane buffer, an exponent buffer
+and a set of table registers (398 bits), so one chunk can be captured while the
+other is decoded. A lane decodes its chunks in header order, even when the later
+chunk's capture ends first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - Input capture
+     - Four beat buffers. Writes each RAW or EXP beat into its slot's SRAM, 64 bits
+       a cycle, raw and exponent in parallel. Writes each TABLE beat into the table
+       store and, on a HEADER, copies the chunk's table into the slot's table
+       registers. Handles beats in arrival order and returns a beat credit as each
+       buffer drains.
+   * - Length decode
+     - The 64-bit window with the length, next offset and two- and four-codeword
+       jumps at each of the 64 offsets.
+   * - Boundary resolution
+     - The bit pointer loop, and the chained selection of the four codeword offsets
+       one stage later.
+   * - Symbol map and reassembly
+     - Maps each codeword to its exponent or takes the raw exponent, joins it with
+       its raw byte as {sign, exponent, mantissa} and assembles 32 weights into a
+       word with its row. Two word buffers face the merge. A held chunk keeps its
+       first word here until its hold level falls.
+
+
+Memories
+--------
+
+Each lane contains five ``fakeram7_128x64`` macros (128 words of 64 bits, one
+read-write port, 16.72 x 21.60 um). One macro holds 8,192 bits, which is a raw plane
+of 1,024 bytes or the longest exponent stream, and 16 tables of 512 bits fill the
+table store. The top has no macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Instance
+     - Contents
+     - Words
+   * - ``u_raw0``, ``u_raw1``
+     - raw plane of slot 0 and slot 1
+     - raw beat ``r`` in words ``8r`` to ``8r+7``
+   * - ``u_exp0``, ``u_exp1``
+     - exponent stream of slot 0 and slot 1
+     - exponent beat ``e`` in words ``8e`` to ``8e+7``
+   * - ``u_tables``
+     - 16 code tables
+     - table ``t`` in words ``8t`` to ``8t+7``
+
+Word ``8b+n`` holds bits ``[64n+63:64n]`` of its beat. Each instance is the
+wrapper ``wdec_sram_128x64``, whose macro instance is ``u_macro``. The wrapper
+registers the read data before any logic, so a read requested in cycle ``t`` gives
+its data at ``rdata`` in cycle ``t+2``. A write in cycle ``t`` is done at the end of
+the cycle, and a macro cannot read and write in the same cycle.
+
+The macro's only timing view is typical, with read data 218 ps after the clock, and
+its inputs need about 55 ps of hold. Any figure that includes a macro path is
+therefore an estimate.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Clock
+     - Port
+     - Period
+   * - ``clk``
+     - southwest corner
+     - 909 ps in ``func``, 10 ns in ``shift``
+   * - ``pclk``
+     - south edge, centre
+     - 10 ns in both modes, asynchronous to ``clk``
+
+The block has two modes. In ``func`` the clocks run at their functional rates. In
+``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. ``scan_en`` is also the
+test enable of the clock gates, so gated registers shift in ``shift`` mode.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are
+asserted asynchronously and released through two-flop reset synchronizers. All
+other flops reset synchronously, because the ASAP7 scan flops have no asynchronous
+reset. Each lane receives a synchronous reset through one spine register per column
+and registers it once more inside. *WDEC interface* (section Resets) gives what a
+reset of either domain alone does.
+
+The wrappers ``wdec_sync2`` and ``wdec_reset_sync`` are the only modules that hold
+asynchronous crossings. Quasi-static levels, such as the ``clk`` reset state and the
+sticky error bits, cross through two-flop synchronizers. Commands and snapshots
+cross by a four-phase request and acknowledge handshake with the data held stable.
+Each crossing and each asynchronous input is bounded by a maximum delay of one
+``clk`` period (0.909 ns). This keeps the bits of a held bus within one destination
+cycle of each other and leaves the synchronizers their settling time.
+
+
+Scan
+----
+
+Each scan chain holds the flops of one clock domain, at most about 2,500 of them.
+A chain load then takes 2,500 shift cycles, or 25 us at 100 MHz. A lane has five
+chains, all in ``clk``. The top has five more, four in ``clk`` and one in ``pclk``.
+This allows 12,500 flops in a lane, and 10,000 ``clk`` and 2,500 ``pclk`` flops in
+the top. The scan outputs are tied low in the RTL, and the chains are stitched by
+location after placement.
+
+.. list-table:: Scan port mapping (``N`` = ``NUM_LANES``)
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Bit of ``scan_in`` and ``scan_out``
+     - Chain
+     - Domain
+   * - ``5k + j`` for lane ``k``, ``j`` = 0 to 4
+     - chain ``j`` of lane ``k``
+     - ``clk``
+   * - ``5N + j``, ``j`` = 0 to 3
+     - top chain ``j``
+     - ``clk``
+   * - ``5N + 4``
+     - top chain 4
+     - ``pclk``
+
+At eight lanes both buses are 45 bits wide.
+
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane's 26,000 cells take about 4,000 um² at about 0.15 um² each. Each macro
+with a 2 um halo takes (16.72 + 4) x (21.60 + 4) = 530 um², or 2,650 um² for five.
+Utilization is the placed standard-cell area (taps counted, fill and decap not) over
+the core less the macros and their halos. At 48% the cells need 4,000 / 0.48 =
+8,330 um², and the core 8,330 + 2,650 = 10,980 um². An outline of 1.5:1 then gives
+about 128 x 86 um.
+
+All signal pins lie on the south edge in LEF terms, which faces the spine, with the
+clock pin at its centre. The lane has 1,066 pins, and the 128 um edge offers
+2,666 M5 tracks at 48 nm, so the pins fit on alternate tracks.
+
+The macros keep R0 or MY orientation. Their pins are on M4 along one side edge (the
+west edge in R0), and each macro stands with that edge toward the logic it serves,
+so a macro in R0 sits east of its logic and one in MY west of it. The exponent
+buffers and the table store are placed nearest the length decode and boundary
+resolution, which form the wire-bound centre of the lane. The raw-plane buffers are
+placed by the output pins on the south edge, next to reassembly.
+
+Top
+~~~
+
+The top has two rows of four lanes with a horizontal spine between them. The upper
+row is in R0 and the lower row is mirrored (MX), so both face the spine. Lane ``k``
+stands in column ``k/2``, in the upper row when ``k`` is even. Channels between
+lanes are at most 12 um wide.
+
+Four lanes and three channels take 4 x 128 + 3 x 12 = 548 um. With about 9 um at
+each end for the pin stages and core margin the outline is 566 um wide, and at 2.5:1
+it is 226 um high. The two rows take 172 um, which leaves a spine of about 47 um
+after the core margins. The spine carries about 1,050 bus signals (the 512-bit
+broadcast and merge buses with their control). Over 47 um, M4 offers 980 tracks and
+M6 730, and M2 adds what the spine's cells leave, about 2,000 tracks in all. At its
+ends the spine must hold the west bus (519 pins) and the east bus (530 pins). Alternate
+tracks of M4 alone give 490 places, so those pins need M4 and M6 together.
+
+The dispatcher sits at the west end of the spine, the output skid buffer at the east
+end and the APB logic near the centre, where the APB wires arrive over the lower row
+on M7. With six lanes the three columns take about 430 um, so the spine runs about
+75 um past the lanes at each end to keep 2.5:1, and the dispatcher and output stages
+fill those ends.
+
+.. list-table:: Ports by edge
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Interface
+     - Ports
+     - Edge and layers
+   * - Input stream
+     - ``s_axis_*``
+     - west, at the spine, M4 and M6
+   * - Output
+     - ``wb_*``
+     - east, at the spine, M4 and M6
+   * - Control
+     - ``apb_*``, ``irq``, ``pclk``, ``presetn``
+     - south, centre
+   * - Clock and reset
+     - ``clk``, ``rst_n``
+     - south, within 10 um of the west corner
+   * - Test
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Lanes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+The lane's grid ends in M6 straps, which are its supply pins. The top joins them
+with M7 straps and feeds them from an M8 and M9 mesh. The top's supplies enter at
+micro-bumps on M9, VDD and VSS alternating on a 50 um square pitch, and those bump
+sites are the sources for IR analysis.
+
+The requirement of 3% static IR drop per rail is shared between the levels, because
+their drops add. The lane gets 1.0% (6.3 mV at 0.63 V) and the top 2.0% (12.6 mV).
+Each macro is taken to draw 3 mW.
+
+
+Clock tree
+----------
+
+The ``clk`` root is at the southwest corner. A buffered trunk runs north on M7 to
+the spine and east along it on M6, both under a double-width, double-spacing rule.
+A balanced tree along the spine reaches the two lane clock pins of each column and
+the spine registers.
+
+The spine centre is about 113 um north of the corner and the last column's centre
+about 493 um east of it, so with the branch to the pin the farthest lane clock pin is
+about 620 um of trunk from the port. Repeated on M6 and M7 the trunk costs about
+0.42 ps/um at the slow corner, which is 260 ps. On M4 and M5 the same trunk costs
+315 to 380 ps, and at the flow's default clock wire RC (51 ohm/um) 485 ps or more.
+The tree is therefore built with the clock wire RC of M6 and M7.
+
+.. list-table:: Clock budgets at the slow corner
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Budget
+     - Derivation
+   * - Top tree, port to lane pin
+     - 350 ps
+     - 260 ps trunk, 90 ps spine branches and drivers
+   * - Lane tree, pin to flop or macro
+     - 200 ps
+     -
+   * - Margin
+     - 45 ps
+     -
+   * - Insertion, port to every flop and macro
+     - 595 ps
+     - requirement
+   * - Skew inside a lane
+     - 40 ps
+     -
+   * - Skew between lane pins
+     - 30 ps
+     -
+   * - Skew of spine registers against lanes
+     - 30 ps
+     -
+   * - Skew over the block
+     - 100 ps
+     - requirement
+
+Port budgets count from the mean clock arrival at the registers, not from the clock
+port, so the insertion delay does not eat into them. The port registers must stay
+within the sign-off skew window of that mean. SRAM clock pins may be clocked early to
+save hold buffers. Clock cells use LVT or SLVT with integer drives.
+
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Budget
+   * - Period
+     - 909 ps, less 27 ps setup uncertainty (8 ps for hold), with a 5% derate on
+       cells and nets and 10% on SRAMs
+   * - Pointer loop
+     - at most 85% of the period (773 ps) at placement
+   * - SRAM read path
+     - 240 ps clock to data, then one register
+   * - Lane port delays
+     - 364 ps input and output delay on each lane port
+   * - Top port delays
+     - *WDEC integration*, section Port timing
+   * - Lane cells
+     - about 26,000, limit 52,000
+   * - Top cells
+     - about 14,000, limit 28,000
+   * - SLVT
+     - at most 35% of instances at each level, spent first on the pointer loop
+   * - Hold-fix cells
+     - under 10% of cell area at each level
+   * - Banned cells
+     - none in any netlist, clock tree and repair buffers included
+
+The usable period at the slow corner is (909 - 27) / 1.05 = 840 ps. At 25 to 35 ps
+a gate level, including wire, a pipeline stage holds about 12 to 14 simple gate
+levels. The pointer loop is held to 773 ps at placement, leaving about 67 ps for the
+detours and coupling that routing adds. The SRAM read path takes 218 ps x 1.10 =
+240 ps, and the wrapper register captures it with no logic in between.
+
+The lane's port budgets come from the top. The top side of a lane port, a spine
+register and its wire to the lane pin, gets 40% of the period, and the lane side
+gets 60%. Each lane port therefore has 0.40 x 909 = 364 ps of input or output delay,
+and each lane input and output goes straight to or from a flop at the lane's edge.
+
+The hold-fix budget must cover input padding. Stream inputs are timed with a
+minimum input delay of 0 ps and need about 40 ps each. Each SRAM input needs about
+55 ps, which is about two BUFx2 (0.073 um² each) at the fast corner. A lane has
+5 x 73 = 365 macro inputs, so its padding comes to about 53 um², or 1.3% of its cell
+area.
+
+The credit round trip from the dispatcher to the farthest column and back is 17 to
+20 cycles. A raw-exponent chunk needs 33 beats in 256 cycles, 0.13 beats a cycle.
+Four beat buffers carry up to 4 / 20 = 0.2 beats a cycle, and three would still give
+0.15.
+
+At 4 weights a cycle a chunk takes 256 cycles. A throughput of 99.5% allows
+256 x (1 / 0.995 - 1) = 1.29 idle cycles a chunk, so the chunk switch may cost at
+most one cycle, which gives 99.6%. At eight lanes the block makes one word a cycle,
+so the output must accept a word in nearly all cycles to hold the target. A lane can
+hand over one word in two cycles, four times its need of one word in eight.
+
+
+Cell list
+---------
+
+A script reads the installed ASAP7 Liberty files of the LVT, RVT and SLVT flavours at
+build time and writes the approved cell list and its complement. It bans the cells
+with a fractional drive strength (drive names such as xp33, xp5, x1p5 or x2p67) and
+the AND-OR-invert and OR-AND-invert cells with more than five inputs, counted from
+their Liberty pins. The SRAM-Vt flavour and the multi-bit flops of the FAKE files are
+not on the list.
+
+Physical-only cells without a Liberty view (tap, filler and decap cells) have no
+drive strength and are outside the rule.
+
+Synthesis, each repair step, the clock tree and the ECOs take the complement as
+``dont_use``. A check counts banned instances in each netlist and writes a
+cell-usage report for each level.
+
+
+Sizing
+------
+
+Cells are counted at the first synthesis of the full RTL. ``NUM_LANES`` is then set
+to 6 or 8, whichever brings the total of ``NUM_LANES`` x lane cells + top cells
+nearer 222,000. With ``L`` lane cells and ``T`` top cells, eight lanes are nearer
+while ``7L + T`` is at most 222,000. At the estimates (L = 26,000, T = 14,000) that
+sum is 196,000, so eight lanes are kept.
+
+``NUM_LANES`` must stay even, because the lanes stand in two equal rows. It is set
+in the package ``wdec_pkg`` (``rtl/wdec_pkg.sv``), which both the top and the
+testbench read, so a six-lane build changes only the package. At six lanes the block
+has 12 slots for 8 streams, the floorplan changes as described under `Top`_, and the
+scan buses are 35 bits wide.
+
+The throughput figure of the workload run (``FIGURE throughput_pct``) is 100 times
+the ideal cycles over the measured cycles in the steady part of the run. The ideal
+is one quarter of the weights plus the escapes, divided by ``NUM_LANES``. Raw chunks
+are measured in a run of their own (``FIGURE raw_throughput_pct``), because the input
+port limits them at eight lanes.
+
+
+Verification
+------------
+
+The self-checking testbench drives ``wdec_top`` and is selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - sustained Huffman chunks at full input rate, with the throughput figure and
+       the activity for power analysis
+   * - uniform
+     - full-rate runs on tables of uniform 3-, 5- and 7-bit codes, a figure each
+   * - escapes
+     - escapes at every window phase, with its figure
+   * - raw
+     - raw-exponent chunks, with the raw throughput figure
+   * - sizes
+     - chunk sizes spread over 4 to 9 exponent beats at full rate
+   * - order
+     - overlapping rows, including a dropped chunk releasing its waiter, a chunk
+       overlapping two earlier chunks, overlap inside one lane and overlap across
+       columns under backpressure
+   * - tables
+     - consecutive chunks on different tables under output backpressure, and a
+       ``clk`` reset during a table load
+   * - errors
+     - each kind of malformed packet followed by good traffic, error bits, clear and
+       ``irq``, and back-to-back errors
+   * - resets
+     - each reset alone in mid-traffic, and an access in the first cycle after
+       each reset ends
+   * - backpressure
+     - long output backpressure
+   * - model
+     - chunks written by the reference model in ``tests/cases``, checked word for
+       word
+
+
+Changes to the first architecture
+---------------------------------
+
+A second review of the architecture (*WDEC design review*, rows SR-1 to SR-6) led
+to the following changes. This specification holds the changed behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 27 28
+
+   * - Topic
+     - First architecture
+     - Now
+     - Reason
+   * - Completion
+     - a credit returned when a chunk's decode ended
+     - a chunk completes when its last word is accepted at the output
+       (``wb_valid`` and ``wb_ready``), or when it is dropped, and its slot and
+       credit are released then
+     - A slot identity must stay valid until the chunk's last word has left the
+       block, or a later overlapping chunk can overtake it in the merge (SR-4).
+   * - Overlap wait
+     - a chunk tagged with one earlier overlapping chunk
+     - a wait mask over every earlier overlapping chunk in flight, cleared by
+       completion or drop, and sent to the lanes as a hold level per slot with
+       the beats
+     - A chunk overlapping two earlier chunks waited for only one (SR-2), and a
+       dropped chunk never released its waiter (SR-1).
+   * - Decode order
+     - decode order of a lane's two slots left open
+     - each lane decodes its chunks in header order
+     - Decoding a held later chunk first could block the lane and deadlock the
+       block (SR-3).
+   * - Error reporting
+     - toggle synchronizers for error events
+     - sticky error bits in the ``clk`` domain, level-synchronized to ``pclk`` and
+       cleared by a handshake
+     - Toggles lost errors that came close together, and a ``clk`` reset alone
+       showed a false error (SR-5).
+   * - Chunk switch
+     - decode pipeline refilled at each chunk
+     - next chunk prepared behind the current one, at most one idle cycle
+     - A refill misses 99.5% (SR-6).
+   * - ``TABLE_VALID``
+     - set once all lanes had written the table
+     - set when the table beat is injected
+     - Each lane handles its beats in arrival order, so any header accepted after the
+       injection reaches each lane behind the table beat. Waiting for the lanes would need a
+       return path and gains nothing.
