@@ -1,0 +1,6 @@
+// Instance without its semicolon
+module top (a, y);
+  input a;
+  output y;
+  INVx1_ASAP7_75t_R u_inv (.A(a), .Y(y))
+endmodule
