@@ -1,0 +1,2025 @@
+// WDEC testbench environment
+
+package wdec_tb_env;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import wdec_pkg::*;
+  import wdec_tb_pkg::*;
+
+  localparam int LANES = NUM_LANES;
+  localparam int CREDITS = 2 * LANES;
+  localparam int TIDS = 8;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ERROR = 12'h00C;
+  localparam logic [11:0] REG_ERROR_CLEAR = 12'h010;
+  localparam logic [11:0] REG_TABLE_INDEX = 12'h014;
+  localparam logic [11:0] REG_TABLE_LOAD = 12'h018;
+  localparam logic [11:0] REG_SNAPSHOT = 12'h01C;
+  localparam logic [11:0] REG_TABLE_VALID = 12'h020;
+  localparam logic [11:0] REG_CHUNKS_DONE = 12'h024;
+  localparam logic [11:0] REG_CHUNKS_DROPPED = 12'h028;
+  localparam logic [11:0] REG_WORDS_OUT = 12'h02C;
+  localparam logic [11:0] REG_STAGE = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h5744_4543;
+  localparam int STATUS_CLK_RESET = 0;
+  localparam int STATUS_LOAD_BUSY = 1;
+  localparam int STATUS_SNAPSHOT_BUSY = 2;
+  localparam int STATUS_CLEAR_BUSY = 3;
+  localparam logic [31:0] ERROR_MASK = (1 << ERROR_BITS) - 1;
+
+  class wdec_bench;
+
+    virtual wdec_tb_if bus;
+
+    // run settings
+    real period_ns = 0.909;
+    string test_name = "workload";
+    int seed = 1;
+    int chunks_per_lane = 0;
+    longint watchdog_cycles = 60000;
+    bit started = 1'b0;
+
+    // failure reporting
+
+    int failures = 0;
+    longint cycle = 0;
+
+    function automatic void fail(string message);
+      failures++;
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+      $error("%s", message);
+      if (failures >= 10) begin
+        $fatal(1, "too many failures");
+      end
+    endfunction
+
+    function automatic void note(string message);
+      $display("[%0d ns, cycle %0d] %s", longint'($realtime), cycle, message);
+    endfunction
+
+    // source, sink and scoreboard state
+
+    chunk tid_queue [TIDS][$];
+    chunk tid_packet [TIDS];
+    int tid_position [TIDS];
+    bit tid_paused [TIDS];
+    longint tid_ready_cycle [TIDS];
+    chunk feed [$];
+    chunk ordered_chunk [$];
+    int ordered_position [$];
+    int tid_next = 0;
+    bit source_valid = 1'b0;
+    chunk source_chunk;
+    int source_position = 0;
+
+    chunk in_flight [$];
+    int credits = CREDITS;
+    longint credit_pulses = 0;
+    longint completions = 0;
+    longint headers_accepted = 0;
+    longint beats_accepted = 0;
+    longint chunks_done = 0;
+    longint chunks_dropped = 0;
+    longint words_out = 0;
+    logic [31:0] expected_errors = '0;
+    int next_chunk_id = 0;
+
+    bit sink_stop = 1'b0;
+    int sink_percent = 100;
+    int sink_low_cycles = 0;
+    int sink_high_cycles = 0;
+    int sink_phase_left = 0;
+    bit sink_phase_high = 1'b1;
+
+    bit measuring = 1'b0;
+    longint measured_cycle [$];
+    real measured_cost [$];
+    longint input_transfers [$];
+    longint input_stalls [$];
+    longint transfer_count = 0;
+    longint stall_count = 0;
+
+    bit powered = 1'b0;
+    int reset_edges = 0;
+    int release_samples = 99;
+    logic last_wb_valid = 1'b0;
+    logic last_wb_ready = 1'b0;
+    logic [ROW_BITS-1:0] last_wb_addr = '0;
+    logic [WORD_BITS-1:0] last_wb_data = '0;
+
+    code_table table_loaded [16];
+    bit [15:0] table_valid_model = '0;
+
+    function new(virtual wdec_tb_if bus_handle);
+      bus = bus_handle;
+      for (int t = 0; t < TIDS; t++) begin
+        tid_packet[t] = null;
+        tid_position[t] = 0;
+        tid_paused[t] = 1'b0;
+        tid_ready_cycle[t] = 0;
+      end
+      for (int i = 0; i < 16; i++) begin
+        table_loaded[i] = null;
+      end
+      source_chunk = null;
+    endfunction
+
+    // Inputs change at 20% of the period and outputs are sampled at 70%, away from both edges.
+
+    task automatic engine();
+      wait (started);
+      forever begin
+        @(posedge bus.clk);
+        cycle++;
+        if (!bus.rst_n) begin
+          reset_edges++;
+        end
+        #(0.2 * period_ns);
+        drive_step();
+        #(0.5 * period_ns);
+        sample_step();
+      end
+    endtask
+
+    function automatic bit sink_ready_now();
+      if (sink_stop) begin
+        return 1'b0;
+      end
+      if (sink_low_cycles > 0) begin
+        if (sink_phase_left <= 0) begin
+          sink_phase_high = !sink_phase_high;
+          sink_phase_left = sink_phase_high ? 1 + random_below(sink_high_cycles) : 1 + random_below(sink_low_cycles);
+        end
+        sink_phase_left--;
+        if (!sink_phase_high) begin
+          return 1'b0;
+        end
+      end
+      return random_below(100) < sink_percent;
+    endfunction
+
+    function automatic void choose_beat();
+      if (ordered_chunk.size() > 0) begin
+        if (ordered_position[0] == 0 && credits <= 0) begin
+          return;
+        end
+        source_chunk = ordered_chunk.pop_front();
+        source_position = ordered_position.pop_front();
+        source_valid = 1'b1;
+        return;
+      end
+
+      // give idle TIDs their next packet
+      for (int t = 0; t < TIDS; t++) begin
+        if (tid_packet[t] == null) begin
+          if (tid_queue[t].size() > 0) begin
+            tid_packet[t] = tid_queue[t].pop_front();
+            tid_position[t] = 0;
+          end else if (feed.size() > 0) begin
+            tid_packet[t] = feed.pop_front();
+            tid_packet[t].tid = t;
+            tid_position[t] = 0;
+          end
+        end
+      end
+
+      // pick the next TID in turn that may send
+      for (int i = 0; i < TIDS; i++) begin
+        int t;
+        chunk c;
+        t = (tid_next + i) % TIDS;
+        c = tid_packet[t];
+        if (c == null || tid_paused[t] || cycle < tid_ready_cycle[t]) begin
+          continue;
+        end
+        if (tid_position[t] == 0 && credits <= 0 && !c.no_credit) begin
+          continue;
+        end
+        source_chunk = c;
+        source_position = tid_position[t];
+        source_valid = 1'b1;
+        tid_next = (t + 1) % TIDS;
+        break;
+      end
+    endfunction
+
+    function automatic void drive_step();
+      if (!source_valid && bus.rst_n) begin
+        choose_beat();
+      end
+      bus.s_axis_tvalid = source_valid;
+      if (source_valid) begin
+        bus.s_axis_tdata = source_chunk.beat[source_position];
+        bus.s_axis_tlast = source_chunk.last[source_position];
+        bus.s_axis_tid = source_chunk.tid;
+      end else begin
+        bus.s_axis_tdata = random_beat();
+        bus.s_axis_tlast = random_below(2) == 1;
+        bus.s_axis_tid = random_below(TIDS);
+      end
+      bus.wb_ready = bus.rst_n ? sink_ready_now() : 1'b0;
+    endfunction
+
+    function automatic void chunk_finished(chunk c, bit dropped);
+      c.complete = 1'b1;
+      c.complete_cycle = cycle;
+      completions++;
+      if (dropped) begin
+        chunks_dropped++;
+      end else begin
+        chunks_done++;
+      end
+      foreach (in_flight[i]) begin
+        if (in_flight[i] == c) begin
+          in_flight.delete(i);
+          break;
+        end
+      end
+    endfunction
+
+    function automatic void header_accepted(chunk c);
+      c.header_sent = 1'b1;
+      c.header_cycle = cycle;
+      headers_accepted++;
+      if (credits <= 0 && !c.no_credit) begin
+        fail($sformatf("bench sent the header of %s without a credit", c.name()));
+      end
+      credits--;
+      if (c.error_bit >= 0) begin
+        expected_errors[c.error_bit] = 1'b1;
+      end
+      if (c.outcome == OUTCOME_DROP_HEADER) begin
+        chunk_finished(c, 1'b1);
+        return;
+      end
+      c.waits_on.delete();
+      foreach (in_flight[i]) begin
+        if (rows_overlap(in_flight[i].base, c.base)) begin
+          c.waits_on.push_back(in_flight[i]);
+        end
+      end
+      in_flight.push_back(c);
+    endfunction
+
+    function automatic void stream_accept();
+      chunk c;
+      int position;
+      c = source_chunk;
+      position = source_position;
+      source_valid = 1'b0;
+      beats_accepted++;
+      if (position == 0) begin
+        header_accepted(c);
+      end
+      if (c.outcome == OUTCOME_DROP_TLAST && position == c.drop_beat) begin
+        chunk_finished(c, 1'b1);
+      end
+      if (tid_packet[c.tid] == c) begin
+        tid_position[c.tid]++;
+        tid_ready_cycle[c.tid] = cycle + 1 + c.gap;
+        if (position == c.pause_after) begin
+          tid_paused[c.tid] = 1'b1;
+        end
+        if (position == c.beat.size() - 1) begin
+          tid_packet[c.tid] = null;
+          tid_position[c.tid] = 0;
+        end
+      end
+    endfunction
+
+    function automatic void word_accepted(logic [ROW_BITS-1:0] row, logic [WORD_BITS-1:0] data);
+      chunk owner;
+      int k;
+      logic [WORD_BITS-1:0] mask;
+      logic [WORD_BITS-1:0] expected;
+      words_out++;
+      owner = null;
+      if ($isunknown(row)) begin
+        fail("wb_addr is unknown while wb_valid is 1");
+        return;
+      end
+
+      // the oldest chunk in header order that still owes this row must own the word
+      foreach (in_flight[i]) begin
+        if (in_flight[i].outcome == OUTCOME_DELIVER && in_flight[i].owns_row(row)) begin
+          k = (row - in_flight[i].base) & 16'hFFFF;
+          if (!in_flight[i].word_done[k]) begin
+            owner = in_flight[i];
+            break;
+          end
+        end
+      end
+      if (owner == null) begin
+        fail($sformatf("word at row %04h matches no chunk in flight", row));
+        return;
+      end
+      k = (row - owner.base) & 16'hFFFF;
+      expected = owner.word_data(k);
+      mask = owner.word_mask(k);
+      if (((data ^ expected) & mask) != '0 || $isunknown(data & mask)) begin
+        foreach (in_flight[i]) begin
+          if (in_flight[i] != owner && in_flight[i].outcome == OUTCOME_DELIVER && in_flight[i].owns_row(row)) begin
+            int other;
+            other = (row - in_flight[i].base) & 16'hFFFF;
+            if (!in_flight[i].word_done[other] && ((data ^ in_flight[i].word_data(other)) & in_flight[i].word_mask(other)) == '0) begin
+              fail($sformatf("row %04h: word %0d of %s left before word %0d of %s, which came first in header order",
+                             row, other, in_flight[i].name(), k, owner.name()));
+              return;
+            end
+          end
+        end
+        for (int j = 0; j < WORDS; j++) begin
+          if (((data[16*j +: 16] ^ expected[16*j +: 16]) & mask[16*j +: 16]) != 0 || $isunknown(data[16*j +: 16] & mask[16*j +: 16])) begin
+            fail($sformatf("%s word %0d (row %04h): weight %0d is %04h, expected %04h",
+                           owner.name(), k, row, WORDS * k + j, data[16*j +: 16], expected[16*j +: 16]));
+            break;
+          end
+        end
+      end
+      if (k != owner.next_word) begin
+        fail($sformatf("%s: word %0d left before word %0d", owner.name(), k, owner.next_word));
+      end
+      if (k == 0) begin
+        foreach (owner.waits_on[i]) begin
+          if (!owner.waits_on[i].complete) begin
+            fail($sformatf("%s left its first word before the overlapping %s completed",
+                           owner.name(), owner.waits_on[i].name()));
+          end
+        end
+      end
+      owner.word_done[k] = 1'b1;
+      owner.next_word = k + 1;
+      if (measuring) begin
+        measured_cycle.push_back(cycle);
+        measured_cost.push_back((8.0 + owner.word_escapes[k]) / LANES);
+        input_transfers.push_back(transfer_count);
+        input_stalls.push_back(stall_count);
+      end
+      if (k == WORDS - 1) begin
+        chunk_finished(owner, 1'b0);
+      end
+    endfunction
+
+    function automatic void credit_pulse();
+      credits++;
+      credit_pulses++;
+      if (credits > CREDITS) begin
+        fail($sformatf("s_axis_credit raised the source above %0d credits", CREDITS));
+      end
+      if (credit_pulses > completions) begin
+        fail($sformatf("credit pulse %0d came before a chunk completed or was dropped (%0d so far)",
+                       credit_pulses, completions));
+      end
+    endfunction
+
+    function automatic void sample_step();
+      bit stream_transfer;
+      bit word_transfer;
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog: %0d cycles passed in run %s", watchdog_cycles, test_name));
+        $fatal(1, "watchdog");
+      end
+
+      // check the stream and output ports around a clk reset
+      if (!bus.rst_n && powered && reset_edges >= 1) begin
+        if (bus.s_axis_tready !== 1'b0 || bus.wb_valid !== 1'b0 || bus.s_axis_credit !== 1'b0) begin
+          fail($sformatf("in clk reset: s_axis_tready %b, wb_valid %b, s_axis_credit %b (all must be 0)",
+                         bus.s_axis_tready, bus.wb_valid, bus.s_axis_credit));
+        end
+      end
+      if (bus.rst_n && release_samples < 3) begin
+        release_samples++;
+        if (bus.s_axis_tready !== 1'b0) begin
+          fail("s_axis_tready rose before the clk reset synchronizer released");
+        end
+      end
+      if (bus.rst_n && powered) begin
+        if ($isunknown(bus.s_axis_tready) || $isunknown(bus.wb_valid) || $isunknown(bus.s_axis_credit)) begin
+          fail($sformatf("unknown control output: s_axis_tready %b, wb_valid %b, s_axis_credit %b",
+                         bus.s_axis_tready, bus.wb_valid, bus.s_axis_credit));
+        end
+      end
+
+      // check that a stalled word stays
+      if (bus.rst_n && last_wb_valid === 1'b1 && !last_wb_ready) begin
+        if (bus.wb_valid !== 1'b1 || bus.wb_addr !== last_wb_addr || bus.wb_data !== last_wb_data) begin
+          fail($sformatf("word at row %04h changed or vanished while wb_ready was 0", last_wb_addr));
+        end
+      end
+      last_wb_valid = bus.rst_n ? bus.wb_valid : 1'b0;
+      last_wb_ready = bus.wb_ready;
+      last_wb_addr = bus.wb_addr;
+      last_wb_data = bus.wb_data;
+
+      if (!bus.rst_n) begin
+        return;
+      end
+
+      // record the transfers at the coming edge
+      stream_transfer = source_valid && bus.s_axis_tvalid && bus.s_axis_tready === 1'b1;
+      word_transfer = bus.wb_valid === 1'b1 && bus.wb_ready;
+      if (stream_transfer) begin
+        stream_accept();
+        transfer_count++;
+      end else if (source_valid) begin
+        stall_count++;
+      end
+      if (word_transfer) begin
+        word_accepted(bus.wb_addr, bus.wb_data);
+      end
+      if (bus.s_axis_credit === 1'b1) begin
+        credit_pulse();
+      end
+    endfunction
+
+    // clk domain resets
+
+    task automatic clk_reset_assert();
+      @(posedge bus.clk);
+      #(0.35 * period_ns);
+      bus.rst_n = 1'b0;
+      reset_edges = 0;
+      source_valid = 1'b0;
+      for (int t = 0; t < TIDS; t++) begin
+        tid_queue[t].delete();
+        tid_packet[t] = null;
+        tid_position[t] = 0;
+        tid_paused[t] = 1'b0;
+      end
+      feed.delete();
+      ordered_chunk.delete();
+      ordered_position.delete();
+      foreach (in_flight[i]) begin
+        in_flight[i].complete = 1'b1;
+      end
+      in_flight.delete();
+      credits = CREDITS;
+      credit_pulses = 0;
+      completions = 0;
+      chunks_done = 0;
+      chunks_dropped = 0;
+      words_out = 0;
+      expected_errors = '0;
+      table_valid_model = '0;
+    endtask
+
+    task automatic clk_reset_release();
+      @(posedge bus.clk);
+      #(0.35 * period_ns);
+      bus.rst_n = 1'b1;
+      release_samples = 0;
+    endtask
+
+    // APB inputs change 1 ns after the pclk edge, and outputs are sampled 2 ns before the next one.
+
+    realtime apb_free_at = -1.0;
+
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
+      int waits;
+      if ($realtime != apb_free_at) begin
+        @(posedge bus.pclk);
+        #1.0;
+      end
+      bus.apb_psel = 1'b1;
+      bus.apb_penable = 1'b0;
+      bus.apb_pwrite = write;
+      bus.apb_paddr = address;
+      bus.apb_pwdata = write ? data : 32'(random_word());
+      bus.apb_pstrb = write ? strobe : 4'b0000;
+      bus.apb_pprot = 3'(random_below(8));
+      @(posedge bus.pclk);
+      #1.0;
+      bus.apb_penable = 1'b1;
+      #7.0;
+      waits = 0;
+      while (bus.apb_pready !== 1'b1) begin
+        waits++;
+        if (waits > 1000) begin
+          fail($sformatf("APB access to %03h never completed", address));
+          break;
+        end
+        @(posedge bus.pclk);
+        #8.0;
+      end
+      read_data = bus.apb_prdata;
+      error = bus.apb_pslverr;
+      if ($isunknown(bus.apb_pslverr)) begin
+        fail($sformatf("apb_pslverr unknown at the end of an access to %03h", address));
+      end
+      @(posedge bus.pclk);
+      #1.0;
+      bus.apb_psel = 1'b0;
+      bus.apb_penable = 1'b0;
+      apb_free_at = $realtime;
+    endtask
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+      logic error;
+      apb_access(1'b0, address, '0, '0, data, error);
+      if (error !== 1'b0) begin
+        fail($sformatf("read of %03h got PSLVERR", address));
+      end
+      if ($isunknown(data)) begin
+        fail($sformatf("read of %03h returned unknown bits %h", address, data));
+      end
+    endtask
+
+    task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                              input string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if ((data & mask) !== (expected & mask)) begin
+        fail($sformatf("%s: register %03h reads %h, expected %h (mask %h)", what, address, data, expected, mask));
+      end
+    endtask
+
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+      logic [31:0] unused;
+      logic error;
+      apb_access(1'b1, address, data, strobe, unused, error);
+      if (error !== 1'b0) begin
+        fail($sformatf("write of %h to %03h got PSLVERR", data, address));
+      end
+    endtask
+
+    task automatic reg_write_refused(input logic [11:0] address, input logic [31:0] data, input string what);
+      logic [31:0] unused;
+      logic error;
+      apb_access(1'b1, address, data, 4'hF, unused, error);
+      if (error !== 1'b1) begin
+        fail($sformatf("%s: write to %03h was not refused with PSLVERR", what, address));
+      end
+    endtask
+
+    task automatic reg_read_refused(input logic [11:0] address, input string what);
+      logic [31:0] data;
+      logic error;
+      apb_access(1'b0, address, '0, '0, data, error);
+      if (error !== 1'b1) begin
+        fail($sformatf("%s: read of %03h was not refused with PSLVERR", what, address));
+      end
+      if (data !== 32'h0) begin
+        fail($sformatf("%s: refused read of %03h returned %h, not 0", what, address, data));
+      end
+    endtask
+
+    task automatic wait_status_clear(input int status_bit, input string what);
+      logic [31:0] status;
+      for (int polls = 0; polls < 200; polls++) begin
+        reg_read(REG_STATUS, status);
+        if (!status[status_bit] && !status[STATUS_CLK_RESET]) begin
+          return;
+        end
+      end
+      fail($sformatf("%s: STATUS bit %0d stayed set (STATUS %h)", what, status_bit, status));
+    endtask
+
+    task automatic pclk_cycles(int count);
+      repeat (count) @(posedge bus.pclk);
+    endtask
+
+    task automatic clk_cycles(int count);
+      repeat (count) @(posedge bus.clk);
+    endtask
+
+    // tables, snapshots and errors over APB
+
+    task automatic stage_table(logic [BEAT_BITS-1:0] image);
+      for (int n = 0; n < 16; n++) begin
+        reg_write(REG_STAGE + 12'(4 * n), image[32 * n +: 32]);
+      end
+    endtask
+
+    task automatic load_table(int index, code_table table_image);
+      stage_table(table_image.image);
+      reg_write(REG_TABLE_INDEX, index);
+      reg_write(REG_TABLE_LOAD, 32'h1);
+      wait_status_clear(STATUS_LOAD_BUSY, $sformatf("load of table %0d", index));
+      table_loaded[index] = table_image;
+      table_valid_model[index] = 1'b1;
+    endtask
+
+    task automatic check_snapshot(string what);
+      reg_write(REG_SNAPSHOT, 32'h1);
+      wait_status_clear(STATUS_SNAPSHOT_BUSY, what);
+      reg_expect(REG_TABLE_VALID, 32'(table_valid_model), 32'hFFFF, {what, ": TABLE_VALID"});
+      reg_expect(REG_CHUNKS_DONE, 32'(chunks_done), '1, {what, ": CHUNKS_DONE"});
+      reg_expect(REG_CHUNKS_DROPPED, 32'(chunks_dropped), '1, {what, ": CHUNKS_DROPPED"});
+      reg_expect(REG_WORDS_OUT, 32'(words_out), '1, {what, ": WORDS_OUT"});
+    endtask
+
+    // Poll ERROR until it shows the expected bits, since it crosses from clk.
+    task automatic expect_error_register(logic [31:0] expected, string what);
+      logic [31:0] data;
+      for (int polls = 0; polls < 12; polls++) begin
+        reg_read(REG_ERROR, data);
+        if ((data & ERROR_MASK) == expected) begin
+          break;
+        end
+      end
+      if ((data & ERROR_MASK) != expected) begin
+        fail($sformatf("%s: ERROR reads %h, expected %h", what, data & ERROR_MASK, expected));
+      end
+    endtask
+
+    task automatic clear_errors(logic [31:0] bits, string what);
+      logic [31:0] data;
+      reg_write(REG_ERROR_CLEAR, bits);
+      wait_status_clear(STATUS_CLEAR_BUSY, what);
+      reg_read(REG_ERROR, data);
+      if ((data & bits) != 0) begin
+        fail($sformatf("%s: ERROR reads %h after CLEAR_BUSY fell, cleared bits %h still set", what, data, bits));
+      end
+      expected_errors &= ~bits;
+    endtask
+
+    task automatic expect_irq(logic level, string what);
+      pclk_cycles(3);
+      if (bus.irq !== level) begin
+        fail($sformatf("%s: irq is %b, expected %b", what, bus.irq, level));
+      end
+    endtask
+
+    // chunk construction
+
+    function automatic code_table table_from_image(int index);
+      code_table reader;
+      reader = new();
+      reader.from_image(table_loaded[index].image);
+      return reader;
+    endfunction
+
+    // Check the bench's own encoding against the specification's decode and verdict
+    function automatic void self_check(chunk c);
+      chunk copy;
+      bit mismatch;
+      copy = new(-1);
+      copy.beat = c.beat;
+      copy.last = c.last;
+      copy.predict(table_valid_model);
+      if (copy.outcome != c.outcome || copy.error_bit != c.error_bit && !(c.error_bit == ERR_LENGTH_MISMATCH && copy.error_bit < 0)) begin
+        $fatal(1, "bench: %s is built for verdict %0d/%0d but reads as %0d/%0d",
+               c.name(), c.outcome, c.error_bit, copy.outcome, copy.error_bit);
+      end
+      if (c.outcome != OUTCOME_DELIVER) begin
+        return;
+      end
+      mismatch = copy.decode(c.mode == MODE_HUFFMAN ? table_from_image(c.table_index) : null);
+      if (mismatch != (c.error_bit == ERR_LENGTH_MISMATCH)) begin
+        $fatal(1, "bench: %s length mismatch reads %0d", c.name(), mismatch);
+      end
+      for (int w = 0; w < WEIGHTS; w++) begin
+        if (c.specified[w] && copy.weight[w] != c.weight[w]) begin
+          $fatal(1, "bench: %s weight %0d decodes to %h, drawn %h", c.name(), w, copy.weight[w], c.weight[w]);
+        end
+        if (c.specified[w] != copy.specified[w]) begin
+          $fatal(1, "bench: %s weight %0d specified flag differs", c.name(), w);
+        end
+      end
+    endfunction
+
+    function automatic chunk make_chunk(exponent_mix mix, int table_index, int base);
+      chunk c;
+      c = huffman_chunk(next_chunk_id++, mix, table_loaded[table_index], table_index, base);
+      self_check(c);
+      return c;
+    endfunction
+
+    // Build a chunk whose verdict follows the tables valid now, without the delivery check
+    function automatic chunk make_as_sent(exponent_mix mix, int table_index, int base);
+      chunk c;
+      c = huffman_chunk(next_chunk_id++, mix, table_loaded[table_index], table_index, base);
+      c.predict(table_valid_model);
+      return c;
+    endfunction
+
+    function automatic chunk make_raw(exponent_mix mix, int table_index, int base);
+      chunk c;
+      c = raw_chunk(next_chunk_id++, mix, table_index, base);
+      self_check(c);
+      return c;
+    endfunction
+
+    function automatic void send(int tid, chunk c);
+      c.tid = tid;
+      tid_queue[tid].push_back(c);
+    endfunction
+
+    function automatic bit source_idle();
+      if (source_valid || feed.size() > 0 || ordered_chunk.size() > 0) begin
+        return 1'b0;
+      end
+      for (int t = 0; t < TIDS; t++) begin
+        if (tid_packet[t] != null || tid_queue[t].size() > 0) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    task automatic wait_sent(chunk c);
+      while (!c.header_sent || tid_packet[c.tid] == c) begin
+        @(posedge bus.clk);
+      end
+    endtask
+
+    task automatic wait_header(chunk c);
+      while (!c.header_sent) begin
+        @(posedge bus.clk);
+      end
+    endtask
+
+    // Wait until every packet is sent, every word has left and every credit is back.
+    task automatic wait_drained(int limit, string what);
+      longint start;
+      start = cycle;
+      while (!(source_idle() && in_flight.size() == 0 && credits == CREDITS)) begin
+        @(posedge bus.clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s did not drain in %0d cycles: %0d chunks in flight (first %s, next word %0d), %0d credits, source idle %0d",
+                         what, limit, in_flight.size(), in_flight.size() > 0 ? in_flight[0].name() : "none",
+                         in_flight.size() > 0 ? in_flight[0].next_word : 0, credits, source_idle()));
+          return;
+        end
+      end
+      clk_cycles(40);
+      note($sformatf("%s drained: %0d chunks done, %0d dropped, %0d words", what, chunks_done, chunks_dropped, words_out));
+    endtask
+
+    // Measure throughput over the steady part, leaving out one chunk per lane at each end.
+    task automatic measure_start();
+      measuring = 1'b1;
+      measured_cycle.delete();
+      measured_cost.delete();
+      input_transfers.delete();
+      input_stalls.delete();
+    endtask
+
+    task automatic measure_report(string figure);
+      int first;
+      int final_word;
+      real ideal;
+      real spent;
+      real percent;
+      measuring = 1'b0;
+      first = LANES * WORDS - 1;
+      final_word = measured_cycle.size() - 1 - LANES * WORDS;
+      if (final_word - first < 4 * WORDS) begin
+        fail($sformatf("%s: only %0d words measured, too few for a steady window", figure, measured_cycle.size()));
+        return;
+      end
+      ideal = 0.0;
+      for (int i = first + 1; i <= final_word; i++) begin
+        ideal += measured_cost[i];
+      end
+      spent = real'(measured_cycle[final_word] - measured_cycle[first]);
+      percent = 100.0 * ideal / spent;
+      note($sformatf("%s: %0d words over cycles %0d to %0d, ideal %0.1f cycles, measured %0.0f",
+                     figure, final_word - first, measured_cycle[first], measured_cycle[final_word], ideal, spent));
+      note($sformatf("%s: input port busy %0.1f%%, a beat waiting on s_axis_tready %0.1f%% of the window", figure,
+                     100.0 * (input_transfers[final_word] - input_transfers[first]) / spent,
+                     100.0 * (input_stalls[final_word] - input_stalls[first]) / spent));
+      $display("FIGURE %s %0.2f", figure, percent);
+      if (figure == "throughput_pct") begin
+        $display("FIGURE steady_start_ns %0d", longint'(real'(measured_cycle[first]) * period_ns));
+        $display("FIGURE steady_end_ns %0d", longint'(real'(measured_cycle[final_word]) * period_ns));
+      end
+    endtask
+
+    function automatic int lane_chunks(int fallback);
+      return chunks_per_lane > 0 ? chunks_per_lane : fallback;
+    endfunction
+
+    // runs
+
+    task automatic power_up();
+      #0.1;
+      bus.rst_n = 1'b0;
+      bus.presetn = 1'b0;
+      pclk_cycles(4);
+      #3.0;
+      bus.presetn = 1'b1;
+      clk_cycles(40);
+      #(0.35 * period_ns);
+      bus.rst_n = 1'b1;
+      release_samples = 0;
+      powered = 1'b1;
+      wait_status_clear(STATUS_CLK_RESET, "power-up");
+      reg_expect(REG_ID, ID_VALUE, '1, "power-up ID");
+      reg_expect(REG_ERROR, 32'h0, ERROR_MASK, "power-up ERROR");
+      note("reset done");
+    endtask
+
+    task automatic run_workload();
+      exponent_mix mix [2];
+      code_table table_image;
+      int total;
+      mix[0] = normal_mix(121, 16);
+      mix[1] = normal_mix(117, 24);
+      for (int t = 0; t < 2; t++) begin
+        table_image = new();
+        table_image.from_mix(mix[t], 31, 1'b1);
+        load_table(t, table_image);
+      end
+      total = lane_chunks(12) * LANES;
+      note($sformatf("workload: %0d Huffman chunks at full input rate", total));
+      for (int i = 0; i < total; i++) begin
+        feed.push_back(make_chunk(mix[i % 2], i % 2, 16'hFFF0 + WORDS * i));
+      end
+      measure_start();
+      wait_drained(total * 400, "workload");
+      measure_report("throughput_pct");
+      check_snapshot("workload");
+      expect_error_register(32'h0, "workload");
+    endtask
+
+    task automatic run_uniform();
+      int widths [3] = '{3, 5, 7};
+      int firsts [3] = '{118, 100, 96};
+      int counts [3] = '{8, 32, 32};
+      code_table table_image [3];
+      exponent_mix mix [3];
+      for (int u = 0; u < 3; u++) begin
+        int exponents [$];
+        int lengths [$];
+        for (int s = 0; s < counts[u]; s++) begin
+          exponents.push_back(firsts[u] + s);
+          lengths.push_back(widths[u]);
+        end
+        table_image[u] = new();
+        table_image[u].build(exponents, lengths, 0);
+        mix[u] = geometric_mix(firsts[u], 1, counts[u], 100);
+        load_table(u, table_image[u]);
+      end
+      for (int u = 0; u < 3; u++) begin
+        int total;
+        total = lane_chunks(5) * LANES;
+        note($sformatf("uniform %0d-bit codes: %0d chunks", widths[u], total));
+        for (int i = 0; i < total; i++) begin
+          feed.push_back(make_chunk(mix[u], u, 16'h4000 * u + WORDS * i));
+        end
+        measure_start();
+        wait_drained(total * 500, $sformatf("uniform %0d-bit", widths[u]));
+        measure_report($sformatf("uniform%0d_throughput_pct", widths[u]));
+      end
+      check_snapshot("uniform");
+    endtask
+
+    task automatic run_escapes();
+      exponent_mix mix;
+      code_table table_image;
+      int total;
+      int phase_count [32];
+      int fewest;
+      int escape_total;
+      mix = normal_mix(121, 360);
+      table_image = new();
+      table_image.from_mix(mix, 15, 1'b1);
+      load_table(0, table_image);
+      total = lane_chunks(5) * LANES;
+      foreach (phase_count[p]) begin
+        phase_count[p] = 0;
+      end
+      escape_total = 0;
+      for (int i = 0; i < total; i++) begin
+        chunk c;
+        c = make_chunk(mix, 0, 16'h2000 + WORDS * i);
+        if (c.mode != MODE_HUFFMAN) begin
+          $fatal(1, "bench: escape chunk %0d fell back to raw exponents", i);
+        end
+        foreach (c.escape_phase[j]) begin
+          phase_count[c.escape_phase[j]]++;
+        end
+        escape_total += c.escapes;
+        feed.push_back(c);
+      end
+      fewest = phase_count[0];
+      foreach (phase_count[p]) begin
+        if (phase_count[p] < fewest) begin
+          fewest = phase_count[p];
+        end
+      end
+      note($sformatf("escapes: %0d chunks, %0d escapes, at least %0d at each of the 32 bit phases (code of %0d bits)",
+                     total, escape_total, fewest, table_image.escape_length));
+      if (fewest == 0) begin
+        fail("the escape run does not cover every bit phase of the window step");
+      end
+      measure_start();
+      wait_drained(total * 500, "escapes");
+      measure_report("escapes_throughput_pct");
+      $display("FIGURE escapes_per_chunk %0d", escape_total / total);
+      check_snapshot("escapes");
+    endtask
+
+    task automatic run_raw();
+      exponent_mix mix;
+      int total;
+      mix = normal_mix(121, 64);
+      total = lane_chunks(5) * LANES;
+      note($sformatf("raw exponents: %0d chunks with no table loaded", total));
+      for (int i = 0; i < total; i++) begin
+        feed.push_back(make_raw(mix, i % 16, 16'h8000 + WORDS * i));
+      end
+      measure_start();
+      wait_drained(total * 500, "raw");
+      measure_report("raw_throughput_pct");
+      check_snapshot("raw");
+    endtask
+
+    task automatic run_sizes();
+      exponent_mix table_mix;
+      code_table table_image;
+      int ratios [$] = '{10, 20, 30, 40, 50, 55, 60, 65, 70, 74, 78, 82, 85, 88, 91, 94, 97, 100};
+      int ratio_for [10];
+      int seen [10];
+      chunk made [$];
+      table_mix = geometric_mix(110, 1, 31, 50);
+      table_image = new();
+      table_image.from_mix(table_mix, 31, 1'b1);
+      load_table(0, table_image);
+
+      // pick a chunk mix for each size from its expected stream length
+      for (int beats = 4; beats <= 9; beats++) begin
+        real best;
+        best = 1.0e9;
+        for (int r = 0; r < ratios.size(); r++) begin
+          exponent_mix trial;
+          real bits;
+          trial = geometric_mix(110, 1, 31, ratios[r]);
+          bits = 0.0;
+          for (int e = 0; e < 256; e++) begin
+            if (trial.weight[e] > 0) begin
+              bits += 1024.0 * real'(trial.weight[e]) / real'(trial.total) * table_image.code_length[e];
+            end
+          end
+          if ((bits - (beats - 0.5) * 512.0) ** 2 < best) begin
+            best = (bits - (beats - 0.5) * 512.0) ** 2;
+            ratio_for[beats] = ratios[r];
+          end
+        end
+        seen[beats] = 0;
+      end
+
+      // draw each size until a chunk lands on it
+      for (int i = 0; i < lane_chunks(1) * 6 * LANES; i++) begin
+        int beats;
+        int tries;
+        chunk c;
+        beats = 4 + (i * 5 + i / 6) % 6;
+        tries = 0;
+        do begin
+          c = make_chunk(geometric_mix(110, 1, 31, ratio_for[beats]), 0, 16'hC000 + WORDS * i);
+          tries++;
+        end while (c.exponent_beats != beats && tries < 60);
+        if (c.exponent_beats != beats) begin
+          $fatal(1, "bench: could not draw a chunk of %0d exponent beats", beats);
+        end
+        seen[beats]++;
+        made.push_back(c);
+      end
+      note($sformatf("sizes: chunks of 4..9 exponent beats: %0d %0d %0d %0d %0d %0d",
+                     seen[4], seen[5], seen[6], seen[7], seen[8], seen[9]));
+      foreach (made[i]) begin
+        feed.push_back(made[i]);
+      end
+      measure_start();
+      wait_drained(made.size() * 500, "sizes");
+      measure_report("sizes_throughput_pct");
+      check_snapshot("sizes");
+    endtask
+
+    task automatic run_order();
+      exponent_mix mix;
+      code_table table_image;
+      chunk x;
+      chunk y;
+      chunk a;
+      chunk b;
+      chunk first;
+      chunk second;
+      chunk third;
+      chunk group [$];
+      mix = normal_mix(121, 16);
+      table_image = new();
+      table_image.from_mix(mix, 31, 1'b1);
+      load_table(0, table_image);
+      reg_write(REG_CTRL, 32'h1);
+
+      // start Y while the overlapping X is half sent
+      note("order: Y (rows 0110..012F) starts while X (rows 0100..011F) is half sent");
+      x = make_chunk(mix, 0, 16'h0100);
+      x.label = "X";
+      x.pause_after = 9;
+      y = make_chunk(mix, 0, 16'h0110);
+      y.label = "Y";
+      send(0, x);
+      wait (tid_paused[0]);
+      send(1, y);
+      wait_sent(y);
+      clk_cycles(100);
+      tid_paused[0] = 1'b0;
+      wait_drained(4000, "interleaved overlap");
+      if (y.waits_on.size() != 1) begin
+        fail("Y was not recorded as waiting on X");
+      end
+
+      // drop a chunk that another one waits on
+      note("order: B waits on A, which ends with an early TLAST");
+      a = make_chunk(mix, 0, 16'h0200);
+      a.label = "A";
+      a.beat = a.beat[0:5];
+      a.last = a.last[0:5];
+      a.last[5] = 1'b1;
+      a.outcome = OUTCOME_DROP_TLAST;
+      a.error_bit = ERR_EARLY_TLAST;
+      a.drop_beat = 5;
+      a.pause_after = 3;
+      self_check(a);
+      b = make_chunk(mix, 0, 16'h0210);
+      b.label = "B";
+      send(2, a);
+      wait (tid_paused[2]);
+      send(3, b);
+      wait_sent(b);
+      clk_cycles(300);
+      if (b.next_word != 0) begin
+        fail("B left words while A was still open");
+      end
+      tid_paused[2] = 1'b0;
+      wait_drained(4000, "dropped chunk with a waiter");
+      expect_error_register(32'h1 << ERR_EARLY_TLAST, "early TLAST of A");
+      expect_irq(1'b1, "early TLAST of A");
+      clear_errors(32'h1 << ERR_EARLY_TLAST, "early TLAST of A");
+      expect_irq(1'b0, "after clearing");
+
+      // overlap two earlier chunks, the first arriving slowly
+      note("order: rows 0310..032F against 0300..031F (slow) and 0320..033F");
+      first = make_chunk(mix, 0, 16'h0300);
+      first.label = "first";
+      first.gap = 12;
+      second = make_chunk(mix, 0, 16'h0320);
+      second.label = "second";
+      third = make_chunk(mix, 0, 16'h0310);
+      third.label = "third";
+      send(4, first);
+      wait_header(first);
+      send(5, second);
+      wait_header(second);
+      send(6, third);
+      wait_drained(8000, "overlap of two");
+      if (third.waits_on.size() != 2) begin
+        fail("the third chunk was not recorded as waiting on two chunks");
+      end
+
+      // Hold the output so that no chunk completes. The chunk after one per lane then lands in the first one's lane.
+      note($sformatf("order: %0d chunks with the output held, the last in the first one's lane over its rows", LANES + 1));
+      sink_stop = 1'b1;
+      group.delete();
+      for (int i = 0; i <= LANES; i++) begin
+        chunk c;
+        c = make_chunk(mix, 0, i == 0 ? 16'h0400 : i == LANES ? 16'h0408 : 16'h0800 + 16'h40 * i);
+        c.label = i == LANES ? "lane repeat" : "";
+        send(i % TIDS, c);
+        wait_header(c);
+        group.push_back(c);
+      end
+      while (!source_idle()) begin
+        @(posedge bus.clk);
+      end
+      clk_cycles(400);
+      sink_stop = 1'b0;
+      wait_drained(8000, "overlap in one lane");
+
+      // overlap across columns with a trickling output
+      note($sformatf("order: %0d chunks, each of the second half over the last row of one two lanes before it", 2 * LANES));
+      sink_stop = 1'b1;
+      group.delete();
+      for (int i = 0; i < 2 * LANES; i++) begin
+        chunk c;
+        int row;
+        row = i < LANES ? 16'h1000 + 16'h100 * i : 16'h1000 + 16'h100 * ((i + LANES - 2) % LANES) + WORDS - 1;
+        c = make_chunk(mix, 0, row);
+        send(i % TIDS, c);
+        wait_header(c);
+        group.push_back(c);
+      end
+      while (!source_idle()) begin
+        @(posedge bus.clk);
+      end
+      clk_cycles(300);
+      sink_percent = 30;
+      sink_stop = 1'b0;
+      wait_drained(16000, "overlap across columns");
+      sink_percent = 100;
+      for (int i = LANES; i < 2 * LANES; i++) begin
+        if (group[i].waits_on.size() != 1) begin
+          fail($sformatf("%s was not recorded as waiting on one chunk", group[i].name()));
+        end
+      end
+      check_snapshot("order");
+      expect_error_register(32'h0, "order");
+    endtask
+
+    // table loads, table changes in each lane and clk resets around a load
+    task automatic run_tables();
+      exponent_mix mix [4];
+      code_table table_image [4];
+      code_table replacement;
+      chunk early;
+      chunk late;
+      chunk c;
+      logic [31:0] data;
+      int total;
+      mix[0] = normal_mix(121, 16);
+      mix[1] = normal_mix(112, 40);
+      mix[2] = geometric_mix(90, 3, 31, 80);
+      mix[3] = geometric_mix(60, 1, 31, 95);
+
+      // write the staging area with byte strobes
+      note("tables: staging area write and read back with byte strobes");
+      for (int n = 0; n < 16; n++) begin
+        reg_write(REG_STAGE + 12'(4 * n), 32'hA5A5_0000 + n);
+      end
+      reg_write(REG_STAGE + 12'h004, 32'h1122_3344, 4'b0101);
+      reg_expect(REG_STAGE + 12'h004, 32'hA522_0044, '1, "STAGE[1] after strobes 0101");
+      reg_write(REG_STAGE + 12'h03C, 32'h5566_7788, 4'b1000);
+      reg_expect(REG_STAGE + 12'h03C, 32'h55A5_000F, '1, "STAGE[15] after strobe 1000");
+      reg_write(REG_STAGE + 12'h020, 32'hFFFF_FFFF, 4'b0000);
+      reg_expect(REG_STAGE + 12'h020, 32'hA5A5_0008, '1, "STAGE[8] after no strobe");
+      reg_write(REG_TABLE_INDEX, 32'h0000_0009);
+      reg_write(REG_TABLE_INDEX, 32'h0000_000C, 4'b0000);
+      reg_expect(REG_TABLE_INDEX, 32'h9, 32'hF, "TABLE_INDEX after no strobe");
+
+      for (int t = 0; t < 4; t++) begin
+        table_image[t] = new();
+        table_image[t].from_mix(mix[t], 31, 1'b1);
+        load_table(t, table_image[t]);
+      end
+      for (int n = 0; n < 16; n++) begin
+        reg_expect(REG_STAGE + 12'(4 * n), table_image[3].image[32 * n +: 32], '1, "staging area after the last load");
+      end
+      check_snapshot("four tables loaded");
+
+      // change tables between consecutive chunks of each lane
+      total = 3 * LANES;
+      note($sformatf("tables: %0d chunks, the table changing with every round of lanes, output at 40%%", total));
+      sink_percent = 40;
+      for (int i = 0; i < total; i++) begin
+        feed.push_back(make_chunk(mix[(i / LANES) % 4], (i / LANES) % 4, 16'h3000 + WORDS * i));
+      end
+      wait_drained(total * 1500, "table changes");
+      sink_percent = 100;
+
+      // reload an index while a chunk on its old contents is open
+      note("tables: table 1 reloaded after a header on it was accepted");
+      early = make_chunk(mix[1], 1, 16'h5000);
+      early.label = "old table 1";
+      early.pause_after = 0;
+      send(0, early);
+      wait (tid_paused[0]);
+      replacement = new();
+      replacement.from_mix(mix[2], 31, 1'b1);
+      load_table(1, replacement);
+      late = make_chunk(mix[2], 1, 16'h5100);
+      late.label = "new table 1";
+      send(1, late);
+      clk_cycles(50);
+      tid_paused[0] = 1'b0;
+      wait_drained(4000, "reload in use");
+      check_snapshot("reload in use");
+
+      // reset clk while a load waits to cross
+      note("tables: clk reset asserted while TABLE_LOAD of table 5 is written");
+      table_image[0] = new();
+      table_image[0].from_mix(mix[3], 31, 1'b1);
+      stage_table(table_image[0].image);
+      reg_write(REG_TABLE_INDEX, 5);
+      fork
+        reg_write(REG_TABLE_LOAD, 32'h1);
+        begin
+          wait (bus.apb_psel === 1'b1 && bus.apb_penable === 1'b1 && bus.apb_paddr == REG_TABLE_LOAD);
+          clk_reset_assert();
+        end
+      join
+      for (int polls = 0; polls < 20; polls++) begin
+        reg_read(REG_STATUS, data);
+        if (data[STATUS_CLK_RESET]) begin
+          break;
+        end
+      end
+      if (data[STATUS_CLK_RESET] !== 1'b1 || data[STATUS_LOAD_BUSY] !== 1'b1) begin
+        fail($sformatf("in clk reset with a load pending: STATUS %h, expected CLK_RESET and LOAD_BUSY", data));
+      end
+      reg_write_refused(REG_STAGE + 12'h008, 32'hDEAD_BEEF, "STAGE write while LOAD_BUSY");
+      reg_expect(REG_STAGE + 12'h008, table_image[0].image[64 +: 32], '1, "STAGE[2] after a refused write");
+      reg_write_refused(REG_TABLE_INDEX, 32'h3, "TABLE_INDEX write while LOAD_BUSY");
+      reg_expect(REG_TABLE_INDEX, 32'h5, 32'hF, "TABLE_INDEX after a refused write");
+      reg_write_refused(REG_TABLE_LOAD, 32'h1, "TABLE_LOAD while LOAD_BUSY");
+      reg_write_refused(REG_SNAPSHOT, 32'h1, "SNAPSHOT while CLK_RESET");
+      reg_write_refused(REG_ERROR_CLEAR, 32'h1, "ERROR_CLEAR while CLK_RESET");
+      clk_cycles(20);
+      clk_reset_release();
+      wait_status_clear(STATUS_LOAD_BUSY, "load carried out after the clk reset");
+      table_loaded[5] = table_image[0];
+      table_valid_model = 16'h0020;
+      check_snapshot("load carried out after the clk reset");
+      c = make_chunk(mix[3], 5, 16'h6000);
+      c.label = "on table 5";
+      send(0, c);
+      c = make_chunk(mix[3], 5, 16'h6100);
+      c.beat[0][TABLE_LSB +: 4] = 0;
+      c.table_index = 0;
+      c.predict(table_valid_model);
+      c.label = "on table 0 after reset";
+      if (c.error_bit != ERR_BAD_TABLE) begin
+        $fatal(1, "bench: table 0 chunk not predicted as BAD_TABLE");
+      end
+      send(1, c);
+      wait_drained(4000, "after the clk reset");
+      expect_error_register(32'h1 << ERR_BAD_TABLE, "table 0 invalid after the clk reset");
+      clear_errors(32'h1 << ERR_BAD_TABLE, "table 0 invalid after the clk reset");
+
+      // Reset clk at a few delays after the load is written. Either outcome is allowed, and the chunk on table 6 must match it.
+      for (int delay = 2; delay <= 80; delay += 39) begin
+        bit valid;
+        table_image[1] = new();
+        table_image[1].from_mix(mix[delay % 4], 31, 1'b1);
+        stage_table(table_image[1].image);
+        reg_write(REG_TABLE_INDEX, 6);
+        note($sformatf("tables: clk reset %0d cycles after TABLE_LOAD of table 6", delay));
+        reg_write(REG_TABLE_LOAD, 32'h1);
+        clk_cycles(delay);
+        clk_reset_assert();
+        clk_cycles(12);
+        clk_reset_release();
+        wait_status_clear(STATUS_LOAD_BUSY, "load around a clk reset");
+        reg_write(REG_SNAPSHOT, 32'h1);
+        wait_status_clear(STATUS_SNAPSHOT_BUSY, "snapshot after a load around a clk reset");
+        reg_read(REG_TABLE_VALID, data);
+        if ((data & 32'hFFBF) != 0) begin
+          fail($sformatf("TABLE_VALID %h after a clk reset; only table 6 may be valid", data));
+        end
+        valid = data[6];
+        table_loaded[6] = table_image[1];
+        table_valid_model = valid ? 16'h0040 : 16'h0000;
+        c = make_as_sent(mix[delay % 4], 6, 16'h7000 + 16'h100 * delay);
+        send(0, c);
+        wait_drained(4000, "chunk on table 6");
+        expect_error_register(valid ? 32'h0 : 32'h1 << ERR_BAD_TABLE, "chunk on table 6");
+        if (!valid) begin
+          clear_errors(32'h1 << ERR_BAD_TABLE, "chunk on table 6");
+        end
+        if (valid) begin
+          note("tables: table 6 was loaded again after the reset");
+        end else begin
+          note("tables: table 6 was loaded before the reset and cleared by it");
+        end
+      end
+      check_snapshot("tables");
+    endtask
+
+    // Build one packet that breaks a rule, and check the verdict the bench expects
+    function automatic chunk malformed(exponent_mix mix, int kind, int base, output int bits);
+      chunk c;
+      bits = 0;
+      c = make_chunk(mix, 0, base);
+      case (kind)
+        0: begin
+          c.label = "bad tag";
+          c.beat[0][TAG_LSB +: 8] = 8'hC4;
+          bits = 1 << ERR_BAD_TAG;
+        end
+        1: begin
+          c.label = "mode 2";
+          c.beat[0][MODE_LSB +: 2] = 2;
+          bits = 1 << ERR_BAD_MODE;
+        end
+        2: begin
+          c.label = "mode 3";
+          c.beat[0][MODE_LSB +: 2] = 3;
+          bits = 1 << ERR_BAD_MODE;
+        end
+        3: begin
+          c.label = "table not loaded";
+          c.beat[0][TABLE_LSB +: 4] = 9;
+          bits = 1 << ERR_BAD_TABLE;
+        end
+        4: begin
+          c.label = "length 1023";
+          c.beat[0][LENGTH_LSB +: LENGTH_BITS] = 1023;
+          bits = 1 << ERR_BAD_LENGTH;
+        end
+        5: begin
+          c.label = "length 8200";
+          c.beat[0][LENGTH_LSB +: LENGTH_BITS] = 8200;
+          bits = 1 << ERR_BAD_LENGTH;
+        end
+        6: begin
+          c = make_raw(mix, 0, base);
+          c.label = "raw length 8191";
+          c.beat[0][LENGTH_LSB +: LENGTH_BITS] = 8191;
+          bits = 1 << ERR_BAD_LENGTH;
+        end
+        7: begin
+          c.label = "TLAST on the header";
+          c.beat = c.beat[0:0];
+          c.last = c.last[0:0];
+          c.last[0] = 1'b1;
+          bits = 1 << ERR_EARLY_TLAST;
+        end
+        8: begin
+          c.label = "TLAST on beat 10";
+          c.beat = c.beat[0:10];
+          c.last = c.last[0:10];
+          c.last[10] = 1'b1;
+          bits = 1 << ERR_EARLY_TLAST;
+        end
+        9: begin
+          c.label = "TLAST two beats late";
+          c.last[c.last.size() - 1] = 1'b0;
+          c.beat.push_back(random_beat());
+          c.last.push_back(1'b0);
+          c.beat.push_back(random_beat());
+          c.last.push_back(1'b1);
+          bits = 1 << ERR_LATE_TLAST;
+        end
+        10: begin
+          c.label = "bad tag and mode 3";
+          c.beat[0][TAG_LSB +: 8] = 8'h00;
+          c.beat[0][MODE_LSB +: 2] = 3;
+          bits = 1 << ERR_BAD_TAG;
+        end
+        11: begin
+          c.label = "mode 2 and table not loaded";
+          c.beat[0][MODE_LSB +: 2] = 2;
+          c.beat[0][TABLE_LSB +: 4] = 12;
+          bits = 1 << ERR_BAD_MODE;
+        end
+        12: begin
+          c.label = "table not loaded and length 9000";
+          c.beat[0][TABLE_LSB +: 4] = 13;
+          c.beat[0][LENGTH_LSB +: LENGTH_BITS] = 9000;
+          bits = 1 << ERR_BAD_TABLE;
+        end
+        13: begin
+          c.label = "length 9000 and TLAST on the header";
+          c.beat[0][LENGTH_LSB +: LENGTH_BITS] = 9000;
+          c.beat = c.beat[0:0];
+          c.last = c.last[0:0];
+          c.last[0] = 1'b1;
+          bits = 1 << ERR_BAD_LENGTH;
+        end
+        default: begin
+          $fatal(1, "bench: no malformed packet of kind %0d", kind);
+        end
+      endcase
+      c.predict(table_valid_model);
+      if (c.error_bit < 0 || (1 << c.error_bit) != bits) begin
+        $fatal(1, "bench: %s reads as error bit %0d", c.name(), c.error_bit);
+      end
+      return c;
+    endfunction
+
+    // Give a Huffman chunk a LENGTH off its stream end, within the same beat count
+    function automatic chunk mismatched(exponent_mix mix, int shift, int base);
+      chunk c;
+      do begin
+        c = make_chunk(mix, 0, base);
+      end while (c.mode != MODE_HUFFMAN || (c.length - 1) / BEAT_BITS != (c.length + shift - 1) / BEAT_BITS ||
+                 c.length + shift < MIN_HUFFMAN_LENGTH);
+      c.label = shift > 0 ? "LENGTH past the stream end" : "LENGTH short of the stream end";
+      c.beat[0][LENGTH_LSB +: LENGTH_BITS] = c.length + shift;
+      if (!c.decode(table_from_image(0))) begin
+        $fatal(1, "bench: %s decodes without a mismatch", c.name());
+      end
+      c.error_bit = ERR_LENGTH_MISMATCH;
+      return c;
+    endfunction
+
+    task automatic error_case(chunk bad, logic [31:0] bits, exponent_mix mix, int row);
+      chunk after;
+      chunk beside;
+      note($sformatf("errors: %s", bad.label));
+      after = make_chunk(mix, 0, row);
+      beside = make_chunk(mix, 0, row + WORDS);
+      send(0, bad);
+      send(0, after);
+      send(1, beside);
+      wait_drained(4000, bad.label);
+      expect_error_register(bits, bad.label);
+      expect_irq(bits != 0, bad.label);
+      if (bits != 0) begin
+        clear_errors(bits, bad.label);
+        expect_error_register(32'h0, {bad.label, " cleared"});
+        expect_irq(1'b0, {bad.label, " cleared"});
+      end
+    endtask
+
+    task automatic run_errors();
+      exponent_mix mix;
+      code_table table_image;
+      logic [31:0] data;
+      logic [11:0] unmapped [$] = '{12'h030, 12'h034, 12'h0FC, 12'h140, 12'h2A0, 12'hFFC};
+      chunk c;
+      chunk d;
+      int bits;
+      int row;
+
+      // check the register map
+      note("errors: register map, strobes and PSLVERR");
+      reg_expect(REG_ID, ID_VALUE, '1, "ID");
+      reg_expect(REG_ID + 12'h3, ID_VALUE, '1, "ID with paddr[1:0] set");
+      reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after reset");
+      reg_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after reset");
+      reg_expect(REG_TABLE_INDEX, 32'h0, 32'hF, "TABLE_INDEX after reset");
+      reg_expect(REG_TABLE_VALID, 32'h0, 32'hFFFF, "TABLE_VALID after reset");
+      reg_expect(REG_CHUNKS_DONE, 32'h0, '1, "CHUNKS_DONE after reset");
+      reg_expect(REG_CHUNKS_DROPPED, 32'h0, '1, "CHUNKS_DROPPED after reset");
+      reg_expect(REG_WORDS_OUT, 32'h0, '1, "WORDS_OUT after reset");
+      for (int n = 0; n < 16; n++) begin
+        reg_expect(REG_STAGE + 12'(4 * n), 32'h0, '1, "STAGE after reset");
+      end
+      reg_write(REG_CTRL, 32'h1, 4'b0000);
+      reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after a write with no strobe");
+      reg_write(REG_CTRL, 32'h1, 4'b0001);
+      reg_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after a write with strobe 0001");
+      reg_write(REG_CTRL, 32'h0, 4'b1110);
+      reg_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after a write with strobe 1110");
+      foreach (unmapped[i]) begin
+        reg_read_refused(unmapped[i], "unmapped address");
+        reg_write_refused(unmapped[i], 32'hFFFF_FFFF, "unmapped address");
+      end
+      reg_write_refused(REG_ID, 32'h0, "ID is read-only");
+      reg_write_refused(REG_STATUS, 32'hF, "STATUS is read-only");
+      reg_write_refused(REG_ERROR, 32'h7F, "ERROR is read-only");
+      reg_write_refused(REG_TABLE_VALID, 32'hFFFF, "TABLE_VALID is read-only");
+      reg_write_refused(REG_CHUNKS_DONE, 32'h5, "CHUNKS_DONE is read-only");
+      reg_write_refused(REG_CHUNKS_DROPPED, 32'h5, "CHUNKS_DROPPED is read-only");
+      reg_write_refused(REG_WORDS_OUT, 32'h5, "WORDS_OUT is read-only");
+      reg_expect(REG_ID, ID_VALUE, '1, "ID after a refused write");
+      reg_expect(REG_TABLE_VALID, 32'h0, 32'hFFFF, "TABLE_VALID after a refused write");
+      reg_write(REG_TABLE_LOAD, 32'h0);
+      reg_write(REG_SNAPSHOT, 32'h0);
+      reg_write(REG_ERROR_CLEAR, 32'h0);
+      reg_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after writing 0 to every command");
+
+      // repeat each command at once, so that the second meets its own busy bit
+      reg_write(REG_SNAPSHOT, 32'h1);
+      reg_write_refused(REG_SNAPSHOT, 32'h1, "SNAPSHOT while SNAPSHOT_BUSY");
+      wait_status_clear(STATUS_SNAPSHOT_BUSY, "snapshot");
+      reg_write(REG_ERROR_CLEAR, 32'h7F);
+      reg_write_refused(REG_ERROR_CLEAR, 32'h7F, "ERROR_CLEAR while CLEAR_BUSY");
+      wait_status_clear(STATUS_CLEAR_BUSY, "clear");
+
+      mix = normal_mix(121, 16);
+      table_image = new();
+      table_image.from_mix(mix, 31, 1'b1);
+      stage_table(table_image.image);
+      reg_write(REG_TABLE_INDEX, 0);
+      reg_write(REG_TABLE_LOAD, 32'h1);
+      reg_write_refused(REG_TABLE_LOAD, 32'h1, "TABLE_LOAD while LOAD_BUSY");
+      wait_status_clear(STATUS_LOAD_BUSY, "load of table 0");
+      table_loaded[0] = table_image;
+      table_valid_model[0] = 1'b1;
+      check_snapshot("table 0 loaded");
+
+      // send every malformed packet, each followed by good traffic
+      row = 16'h0000;
+      for (int kind = 0; kind <= 13; kind++) begin
+        c = malformed(mix, kind, 16'hE000, bits);
+        error_case(c, bits, mix, row);
+        row += 4 * WORDS;
+      end
+      c = mismatched(mix, 9, 16'hE000);
+      error_case(c, 32'h1 << ERR_LENGTH_MISMATCH, mix, row);
+      row += 4 * WORDS;
+      c = mismatched(mix, -11, 16'hE000);
+      error_case(c, 32'h1 << ERR_LENGTH_MISMATCH, mix, row);
+      row += 4 * WORDS;
+      c = make_raw(mix, 11, 16'hE000);
+      c.label = "raw chunk naming an unloaded table";
+      error_case(c, 32'h0, mix, row);
+      row += 4 * WORDS;
+
+      // send the shortest and longest valid Huffman streams
+      for (int bits_each = 1; bits_each <= 8; bits_each += 7) begin
+        code_table edge_table;
+        int exponents [$];
+        int lengths [$];
+        for (int s = 0; s < (bits_each == 1 ? 2 : 32); s++) begin
+          exponents.push_back(100 + s);
+          lengths.push_back(bits_each);
+        end
+        edge_table = new();
+        edge_table.build(exponents, lengths, 0);
+        load_table(bits_each, edge_table);
+        c = make_chunk(geometric_mix(100, 1, exponents.size(), 100), bits_each, 16'hE000);
+        c.label = $sformatf("LENGTH %0d", c.length);
+        if (c.mode != MODE_HUFFMAN || c.length != WEIGHTS * bits_each) begin
+          $fatal(1, "bench: %s is not a Huffman chunk of %0d bits", c.name(), WEIGHTS * bits_each);
+        end
+        error_case(c, 32'h0, mix, row);
+        row += 4 * WORDS;
+      end
+
+      // raise errors on two TIDs back to back and clear them one at a time
+      note("errors: bad tag and early TLAST in consecutive headers");
+      c = malformed(mix, 0, 16'hE000, bits);
+      d = malformed(mix, 8, 16'hE100, bits);
+      send(2, c);
+      send(3, d);
+      send(4, make_chunk(mix, 0, row));
+      wait_drained(4000, "back-to-back errors");
+      expect_error_register((32'h1 << ERR_BAD_TAG) | (32'h1 << ERR_EARLY_TLAST), "back-to-back errors");
+      clear_errors(32'h1 << ERR_BAD_TAG, "clear of BAD_TAG alone");
+      expect_error_register(32'h1 << ERR_EARLY_TLAST, "EARLY_TLAST left after clearing BAD_TAG");
+      expect_irq(1'b1, "EARLY_TLAST left");
+
+      // gate irq with IRQ_ENABLE
+      reg_write(REG_CTRL, 32'h0);
+      expect_irq(1'b0, "IRQ_ENABLE cleared with an error set");
+      reg_write(REG_CTRL, 32'h1);
+      expect_irq(1'b1, "IRQ_ENABLE set again");
+      clear_errors(32'h1 << ERR_EARLY_TLAST, "clear of EARLY_TLAST");
+      expect_irq(1'b0, "all errors cleared");
+      check_snapshot("errors");
+    endtask
+
+    task automatic run_resets();
+      exponent_mix mix;
+      code_table table_image;
+      logic [31:0] data;
+      logic error;
+      chunk c;
+      int base;
+      int bits;
+      longint words_before;
+      mix = normal_mix(121, 16);
+      table_image = new();
+      table_image.from_mix(mix, 31, 1'b1);
+      load_table(0, table_image);
+      reg_write(REG_CTRL, 32'h1);
+      reg_write(REG_TABLE_INDEX, 32'h3);
+      for (int n = 0; n < 16; n++) begin
+        reg_write(REG_STAGE + 12'(4 * n), 32'h600D_0000 + n);
+      end
+      c = malformed(mix, 0, 16'hF000, bits);
+      send(7, c);
+      wait_drained(2000, "bad tag before the resets");
+      expect_error_register(32'h1 << ERR_BAD_TAG, "bad tag before the resets");
+      expect_irq(1'b1, "bad tag before the resets");
+
+      // reset pclk alone in mid-traffic, with an access held through it
+      note("resets: presetn alone in mid-traffic");
+      base = 16'h1000;
+      words_before = words_out;
+      for (int i = 0; i < 3 * LANES; i++) begin
+        feed.push_back(make_chunk(mix, 0, base));
+        base += WORDS;
+      end
+      wait (words_out >= words_before + 2 * WORDS * LANES);
+      @(posedge bus.pclk);
+      #3.0;
+      bus.presetn = 1'b0;
+      pclk_cycles(2);
+      if (bus.irq !== 1'b0) begin
+        fail("irq is not low in pclk reset");
+      end
+      fork
+        begin
+          logic [31:0] held;
+          apb_access(1'b0, REG_ERROR, '0, '0, held, error);
+          if (bus.presetn !== 1'b1) begin
+            fail("an APB access completed while presetn was low");
+          end
+          if (error !== 1'b0 || (held & ERROR_MASK) != (32'h1 << ERR_BAD_TAG)) begin
+            fail($sformatf("read of ERROR held through presetn: %h, PSLVERR %b", held, error));
+          end
+        end
+        begin
+          pclk_cycles(6);
+          #3.0;
+          bus.presetn = 1'b1;
+        end
+      join
+      reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after presetn");
+      reg_expect(REG_TABLE_INDEX, 32'h0, 32'hF, "TABLE_INDEX after presetn");
+      reg_expect(REG_STAGE + 12'h014, 32'h0, '1, "STAGE[5] after presetn");
+      reg_expect(REG_TABLE_VALID, 32'h0, 32'hFFFF, "TABLE_VALID copy after presetn");
+      reg_expect(REG_CHUNKS_DONE, 32'h0, '1, "CHUNKS_DONE copy after presetn");
+      expect_irq(1'b0, "after presetn");
+      wait_drained(6000, "traffic through presetn");
+
+      // reset pclk again, then access both ports in the first cycle after it ends
+      note("resets: presetn alone, then accesses in the first cycle after it");
+      @(posedge bus.pclk);
+      #3.0;
+      bus.presetn = 1'b0;
+      pclk_cycles(3);
+      #3.0;
+      fork
+        begin
+          bus.presetn = 1'b1;
+          @(posedge bus.clk);
+          send(2, make_chunk(mix, 0, 16'h2000));
+        end
+        begin
+          #0.5;
+          apb_free_at = -1.0;
+          @(posedge bus.pclk);
+          #1.0;
+          apb_free_at = $realtime;
+          apb_access(1'b0, REG_ERROR, '0, '0, data, error);
+          if (error !== 1'b0 || (data & ERROR_MASK) != (32'h1 << ERR_BAD_TAG)) begin
+            fail($sformatf("read of ERROR in the first cycle after presetn: %h, PSLVERR %b", data, error));
+          end
+        end
+      join
+      reg_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after presetn");
+      wait_drained(3000, "chunk in the first cycle after presetn");
+      check_snapshot("clk state kept through presetn");
+      reg_write(REG_CTRL, 32'h1);
+      expect_irq(1'b1, "error kept through presetn");
+      for (int n = 0; n < 16; n++) begin
+        reg_write(REG_STAGE + 12'(4 * n), 32'h600D_0000 + n);
+      end
+      reg_write(REG_TABLE_INDEX, 32'h3);
+
+      // reset clk alone in mid-traffic
+      note("resets: rst_n alone in mid-traffic");
+      for (int i = 0; i < 3 * LANES; i++) begin
+        feed.push_back(make_chunk(mix, 0, base));
+        base += WORDS;
+      end
+      words_before = words_out;
+      wait (words_out >= words_before + WORDS * LANES + 40);
+      clk_reset_assert();
+      clk_cycles(25);
+      fork
+        begin
+          clk_reset_release();
+          c = make_raw(mix, 0, 16'h3000);
+          c.label = "raw chunk in the first cycle after rst_n";
+          send(3, c);
+        end
+        begin
+          @(posedge bus.rst_n);
+          apb_free_at = -1.0;
+          @(posedge bus.pclk);
+          #1.0;
+          apb_free_at = $realtime;
+          apb_access(1'b0, REG_CTRL, '0, '0, data, error);
+          if (error !== 1'b0 || data[0] !== 1'b1) begin
+            fail($sformatf("read of CTRL in the first cycle after rst_n: %h, PSLVERR %b", data, error));
+          end
+        end
+      join
+      wait_status_clear(STATUS_CLK_RESET, "clk domain after rst_n");
+      wait_drained(3000, "chunk in the first cycle after rst_n");
+      expect_error_register(32'h0, "ERROR after rst_n");
+      expect_irq(1'b0, "after rst_n cleared the errors");
+      reg_expect(REG_CTRL, 32'h1, 32'h1, "CTRL kept through rst_n");
+      reg_expect(REG_TABLE_INDEX, 32'h3, 32'hF, "TABLE_INDEX kept through rst_n");
+      for (int n = 0; n < 16; n++) begin
+        reg_expect(REG_STAGE + 12'(4 * n), 32'h600D_0000 + n, '1, "STAGE kept through rst_n");
+      end
+      check_snapshot("after rst_n");
+
+      // check that the tables are gone until loaded again
+      c = make_as_sent(mix, 0, 16'h3100);
+      send(4, c);
+      wait_drained(2000, "Huffman chunk after rst_n");
+      expect_error_register(32'h1 << ERR_BAD_TABLE, "Huffman chunk after rst_n");
+      clear_errors(32'h1 << ERR_BAD_TABLE, "Huffman chunk after rst_n");
+      load_table(0, table_image);
+      for (int i = 0; i < 2 * LANES; i++) begin
+        feed.push_back(make_chunk(mix, 0, base));
+        base += WORDS;
+      end
+      wait_drained(6000, "traffic after rst_n");
+      check_snapshot("resets");
+    endtask
+
+    task automatic run_backpressure();
+      exponent_mix mix;
+      code_table table_image;
+      chunk c;
+      longint accepted;
+      int base;
+      mix = normal_mix(120, 32);
+      table_image = new();
+      table_image.from_mix(mix, 31, 1'b1);
+      load_table(0, table_image);
+      base = 16'h9000;
+
+      // hold the output while every credit is spent
+      note($sformatf("backpressure: output held for 1500 cycles with %0d chunks offered", CREDITS));
+      sink_stop = 1'b1;
+      for (int i = 0; i < CREDITS; i++) begin
+        feed.push_back(make_chunk(mix, 0, base));
+        base += WORDS;
+      end
+      clk_cycles(1500);
+      if (credits != 0) begin
+        fail($sformatf("%0d credits left after 1500 cycles with the output held", credits));
+      end
+      foreach (in_flight[i]) begin
+        if (tid_packet[in_flight[i].tid] == in_flight[i]) begin
+          fail($sformatf("%s still has beats to send after 1500 cycles; capture must not wait for the output",
+                         in_flight[i].name()));
+        end
+      end
+
+      // offer one header without a credit, which must wait for a slot
+      c = make_chunk(mix, 0, base);
+      base += WORDS;
+      c.no_credit = 1'b1;
+      c.label = "header without a credit";
+      feed.push_front(c);
+      clk_cycles(200);
+      accepted = beats_accepted;
+      clk_cycles(100);
+      if (beats_accepted != accepted) begin
+        fail("beats were accepted while a header without a credit waited for a slot");
+      end
+
+      // release the output in long bursts, then at a steady 50%
+      note("backpressure: output in long bursts, then at 50%");
+      sink_stop = 1'b0;
+      sink_low_cycles = 300;
+      sink_high_cycles = 60;
+      for (int i = 0; i < 2 * LANES; i++) begin
+        feed.push_back(make_chunk(mix, 0, base));
+        base += WORDS;
+      end
+      clk_cycles(2500);
+      sink_low_cycles = 0;
+      sink_percent = 50;
+      wait_drained(12000, "backpressure");
+      sink_percent = 100;
+      check_snapshot("backpressure");
+    endtask
+
+    // reference-model cases
+
+    localparam int CASE_BEATS = 8192;
+    localparam int CASE_WORDS = 8192;
+    localparam logic [31:0] MISSING = 32'hDEAD_F11E;
+
+    logic [31:0] case_count [0:1];
+    logic [515:0] case_beat [0:CASE_BEATS-1];
+    logic [511:0] case_table [0:16];
+    logic [527:0] case_word [0:CASE_WORDS-1];
+    logic [31:0] case_error [0:0];
+
+    task automatic run_model_case(string directory, string name);
+      string prefix;
+      chunk open_packet [TIDS];
+      chunk packets [$];
+      int beats;
+      int words;
+      int group;
+      logic [31:0] predicted_errors;
+      prefix = {directory, "/", name};
+      note($sformatf("model: case %s", prefix));
+      case_count[0] = MISSING;
+      case_count[1] = MISSING;
+      case_error[0] = MISSING;
+      $readmemh({prefix, "_count.hex"}, case_count);
+      if (case_count[0] === MISSING || case_count[1] === MISSING || $isunknown(case_count[0]) || $isunknown(case_count[1])) begin
+        fail($sformatf("model: %s_count.hex is missing or unreadable", prefix));
+        return;
+      end
+      beats = case_count[0];
+      words = case_count[1];
+      if (beats < 1 || beats > CASE_BEATS || words > CASE_WORDS || words % WORDS != 0) begin
+        fail($sformatf("model: %s_count.hex gives %0d beats and %0d words, out of range", prefix, beats, words));
+        return;
+      end
+      case_beat[beats - 1] = {4'hF, {128{4'hD}}};
+      case_table[16] = {128{4'hD}};
+      if (words > 0) begin
+        case_word[words - 1] = {132{4'hD}};
+      end
+      $readmemh({prefix, "_beats.hex"}, case_beat);
+      $readmemh({prefix, "_tables.hex"}, case_table);
+      if (words > 0) begin
+        $readmemh({prefix, "_words.hex"}, case_word);
+      end
+      $readmemh({prefix, "_errors.hex"}, case_error);
+      if (case_beat[beats - 1] === {4'hF, {128{4'hD}}} || $isunknown(case_beat[beats - 1])) begin
+        fail($sformatf("model: %s_beats.hex is missing or shorter than %0d lines", prefix, beats));
+        return;
+      end
+      if (case_table[16] === {128{4'hD}} || $isunknown(case_table[16])) begin
+        fail($sformatf("model: %s_tables.hex is missing or shorter than 17 lines", prefix));
+        return;
+      end
+      if (words > 0 && (case_word[words - 1] === {132{4'hD}} || $isunknown(case_word[words - 1]))) begin
+        fail($sformatf("model: %s_words.hex is missing or shorter than %0d lines", prefix, words));
+        return;
+      end
+      if (case_error[0] === MISSING || $isunknown(case_error[0])) begin
+        fail($sformatf("model: %s_errors.hex is missing or unreadable", prefix));
+        return;
+      end
+
+      // load the tables the case names
+      for (int t = 0; t < 16; t++) begin
+        if (case_table[0][t]) begin
+          code_table image;
+          image = new();
+          image.from_image(case_table[t + 1]);
+          load_table(t, image);
+        end
+      end
+
+      // split the beats into packets by TID, in the order they start
+      foreach (open_packet[t]) begin
+        open_packet[t] = null;
+      end
+      for (int i = 0; i < beats; i++) begin
+        int tid;
+        tid = case_beat[i][514:512];
+        if (open_packet[tid] == null) begin
+          open_packet[tid] = new(next_chunk_id++);
+          open_packet[tid].tid = tid;
+          packets.push_back(open_packet[tid]);
+        end
+        ordered_chunk.push_back(open_packet[tid]);
+        ordered_position.push_back(open_packet[tid].beat.size());
+        open_packet[tid].beat.push_back(case_beat[i][511:0]);
+        open_packet[tid].last.push_back(case_beat[i][515]);
+        if (case_beat[i][515]) begin
+          open_packet[tid] = null;
+        end
+      end
+      foreach (open_packet[t]) begin
+        if (open_packet[t] != null) begin
+          fail($sformatf("model: %s ends inside a packet on TID %0d", prefix, t));
+          ordered_chunk.delete();
+          ordered_position.delete();
+          return;
+        end
+      end
+
+      // predict each verdict and match the delivered chunks to the case's words
+      group = 0;
+      predicted_errors = '0;
+      foreach (packets[p]) begin
+        chunk c;
+        c = packets[p];
+        c.predict(table_valid_model);
+        if (c.outcome == OUTCOME_DELIVER) begin
+          if (c.decode(table_loaded[c.beat[0][TABLE_LSB +: 4]])) begin
+            c.error_bit = ERR_LENGTH_MISMATCH;
+          end
+          if (WORDS * (group + 1) > words) begin
+            fail($sformatf("model: %s has fewer words than its delivered chunks need", prefix));
+            return;
+          end
+          for (int k = 0; k < WORDS; k++) begin
+            logic [527:0] line;
+            line = case_word[WORDS * group + k];
+            if (line[527:512] != ((c.base + k) & 16'hFFFF)) begin
+              fail($sformatf("model: %s word %0d has row %04h, the specification gives %04h",
+                             prefix, WORDS * group + k, line[527:512], (c.base + k) & 16'hFFFF));
+            end
+            if (((line[511:0] ^ c.word_data(k)) & c.word_mask(k)) != '0) begin
+              fail($sformatf("model: %s word %0d differs from the specification's decode of its chunk",
+                             prefix, WORDS * group + k));
+            end
+          end
+          c.label = $sformatf("case chunk %0d", group);
+          group++;
+        end
+        if (c.error_bit >= 0) begin
+          predicted_errors[c.error_bit] = 1'b1;
+        end
+      end
+      if (WORDS * group != words) begin
+        fail($sformatf("model: %s lists %0d words, the specification delivers %0d chunks", prefix, words, group));
+      end
+      if ((case_error[0] & ERROR_MASK) != predicted_errors) begin
+        fail($sformatf("model: %s expects ERROR %h, the specification gives %h", prefix, case_error[0], predicted_errors));
+      end
+      note($sformatf("model: %0d beats in %0d packets, %0d chunks delivered", beats, packets.size(), group));
+
+      wait_drained(beats * 40 + 4000, name);
+      expect_error_register(case_error[0] & ERROR_MASK, name);
+      if ((case_error[0] & ERROR_MASK) != 0) begin
+        clear_errors(case_error[0] & ERROR_MASK, name);
+      end
+      check_snapshot(name);
+    endtask
+
+    task automatic run_model();
+      string directory;
+      string names;
+      string name;
+      if (!$value$plusargs("cases_dir=%s", directory)) begin
+        directory = "tests/cases";
+      end
+      if (!$value$plusargs("case=%s", names)) begin
+        names = "mixed,mismatch";
+      end
+      name = "";
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          if (name.len() > 0) begin
+            run_model_case(directory, name);
+          end
+          name = "";
+        end else begin
+          name = {name, names.substr(i, i)};
+        end
+      end
+    endtask
+
+    // main sequence
+
+    task automatic main();
+      if (!$value$plusargs("test=%s", test_name)) begin
+        test_name = "workload";
+      end
+      if (!$value$plusargs("seed=%d", seed)) begin
+        seed = 1;
+      end
+      if (!$value$plusargs("chunks=%d", chunks_per_lane)) begin
+        chunks_per_lane = 0;
+      end
+      if (!$value$plusargs("period_ns=%f", period_ns)) begin
+        period_ns = 0.909;
+      end
+      started = 1'b1;
+      random_seed(longint'(seed) * 1000 + test_name.len() * 31 + test_name[0]);
+      case (test_name)
+        "workload": watchdog_cycles = 40000;
+        "uniform": watchdog_cycles = 40000;
+        "escapes": watchdog_cycles = 30000;
+        "raw": watchdog_cycles = 30000;
+        "sizes": watchdog_cycles = 30000;
+        "order": watchdog_cycles = 40000;
+        "tables": watchdog_cycles = 60000;
+        "errors": watchdog_cycles = 60000;
+        "resets": watchdog_cycles = 40000;
+        "backpressure": watchdog_cycles = 40000;
+        "model": watchdog_cycles = 100000;
+        default: begin
+          fail($sformatf("no run named %s", test_name));
+          $fatal(1, "unknown run");
+        end
+      endcase
+      if (chunks_per_lane > 0) begin
+        watchdog_cycles = watchdog_cycles * (1 + chunks_per_lane / 4);
+      end
+      note($sformatf("run %s, %0d lanes, clk %0.3f ns, seed %0d", test_name, LANES, period_ns, seed));
+      power_up();
+      case (test_name)
+        "workload": run_workload();
+        "uniform": run_uniform();
+        "escapes": run_escapes();
+        "raw": run_raw();
+        "sizes": run_sizes();
+        "order": run_order();
+        "tables": run_tables();
+        "errors": run_errors();
+        "resets": run_resets();
+        "backpressure": run_backpressure();
+        "model": run_model();
+        default: ;
+      endcase
+
+      // check that nothing is left over
+      clk_cycles(50);
+      if (powered) begin
+        expect_error_register(expected_errors, "end of run");
+      end
+      if (!source_idle() || in_flight.size() != 0) begin
+        fail($sformatf("run ended with %0d chunks in flight", in_flight.size()));
+      end
+      if (credits != CREDITS) begin
+        fail($sformatf("run ended with %0d credits, expected %0d", credits, CREDITS));
+      end
+      $display("FIGURE cycles %0d", cycle);
+      if (failures == 0) begin
+        note($sformatf("%0d headers, %0d beats, %0d chunks done, %0d dropped, %0d words",
+                       headers_accepted, beats_accepted, chunks_done, chunks_dropped, words_out));
+        $display("BENCH PASS");
+        $finish;
+      end else begin
+        $display("BENCH FAIL %0d failures", failures);
+        $fatal(1, "bench failed");
+      end
+    endtask
+
+  endclass
+
+endpackage
