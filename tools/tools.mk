@@ -1,0 +1,90 @@
+# Tool command lines
+
+# Tools
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Messages that may stand in a layout run under --no-guess, each with its reason:
+# none so far.
+PNR_ALLOW ?=
+
+# Synthesis of one level: top module, output folder, modules kept as black boxes, their Liberty, RTL.
+# The RTL is read from a copy in the output folder, so that the equivalence check reads the same text
+# while others edit rtl/. Under --no-guess an SDC command that fails or matches nothing ends the run
+# with an error. A hardened block's Liberty view takes the place of its RTL on purpose, so that
+# message (SV-003/cell-text) stays a warning where blocks are given.
+define synthesize
+rm -rf $(2)/rtl && mkdir -p $(2)/rtl && cp $(5) $(2)/rtl/
+env FLOW_DIR=$(CURDIR)/flow SYNTH_TOP=$(1) SYNTH_OUT=$(2) \
+    SYNTH_SDC=$(CURDIR)/constraints/$(1)_func.sdc SYNTH_DONT_USE=$(DONT_USE) \
+    SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(addprefix $(2)/rtl/,$(notdir $(5)))" \
+    SYNTH_BLACKBOX="$(3)" SYNTH_BLOCK_LIBS="$(4)" \
+    $(SYNTH_TOOL) --no-guess $(if $(3),--allow SV-003/cell-text) --run-record $(2)/synth.run.json tools/synth.tcl 2>&1 | tee $(2)/synth.log
+endef
+
+# One stage script of the layout flow: level, stage script, netlist, Liberty and LEF of hardened blocks.
+# Under --no-guess a constraint that matches nothing, or anything else dropped or guessed, stops the run.
+define run_stage
+mkdir -p $(BUILD)/$(1)/logs
+env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) \
+    SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc DONT_USE=$(DONT_USE) NETLIST=$(3) BLOCK_LIBS="$(4)" BLOCK_LEFS="$(5)" \
+    STAGE_HOOK=$(CURDIR)/tools/laypnr_checks.tcl \
+    $(PNR_TOOL) --no-guess $(foreach code,$(PNR_ALLOW),--allow $(code)) -threads $(THREADS) -exit $(CURDIR)/flow/$(2) \
+    2>&1 | tee $(BUILD)/$(1)/logs/$(basename $(2)).log
+endef
+
+# One session of the layout tool on a script with the level's settings, as for views and reports
+define run_session
+env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) \
+    SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc DONT_USE=$(DONT_USE) BLOCK_LIBS="$(4)" $(5) \
+    $(PNR_TOOL) -threads $(THREADS) -exit $(CURDIR)/flow/$(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+endef
+
+# Equivalence of a placed netlist with the RTL that synthesis read: level, folder, placed netlist,
+# synthesis folder, modules kept as black boxes, clocks, RTL. The RTL must not have changed since.
+# The checker refuses linked paths and inputs in its own folder, so the inputs are copied one folder
+# below. The stages of synthesis guide the search, and get the black boxes' ports, which they lack.
+# Scan outputs leave both designs and scan_en is held at 0. An x that the reference's
+# findings name may take any value in the netlist. With two clocks the glitch rule is off, so
+# crossings are left to the crossing checks.
+define check_equivalence
+rm -rf $(2) && mkdir -p $(2)/in
+@for file in $(7); do cmp -s $$file $(4)/rtl/$${file##*/} || { echo "$$file changed since synthesis"; exit 1; }; done
+$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(LIBERTY_SS) $(SRAM_LIB),--lib $(lib)) \
+    $(foreach module,$(5),--blackbox $(module)) --remove-port scan_out \
+    --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(addprefix $(4)/rtl/,$(notdir $(7))) 2>&1 | tee $(2)/ref.log
+python3 tools/strip_ports.py $(3) scan_out > $(2)/in/net.v
+cp -r $(4)/stages $(2)/in/stages
+for stage in $(2)/in/stages/*.v; do cat $(2)/in/ref.v.boxes >> $$stage; done
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+    "  - ['in/net.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: '$(1)'" \
+    "verilog_design2_top: '$(1)'" \
+    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SS) $(SRAM_LIB),'$(lib)'))]" \
+    "mode: replace" \
+    "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.findings && echo dont_care || echo free)" \
+    "coarse_cells: true" \
+    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]" \
+    "constants: {scan_en: 0}" \
+    $(if $(word 2,$(6)),"control_rule: off") \
+    "hints: ['in/stages']" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: 1200" \
+    "report_json: 'report.json'" \
+    "log_file: 'eqcheck.log'" \
+    > $(2)/job.yaml
+cd $(2) && $(EQUIV_TOOL) --config job.yaml
+endef
+
+# Simulation of a testbench file list: list, top, test name, seed
+define simulate
+$(SIM_TOOL) sim --threads $(THREADS) -f $(1) --top $(2) +test=$(3) --seed $(4)
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
