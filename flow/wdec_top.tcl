@@ -1,0 +1,59 @@
+# Top settings
+
+# Floorplan
+# Two rows of lanes face a horizontal spine: the upper row in R0, the lower row mirrored (MX).
+# Lane k stands in column k/2, in the upper row when k is even. The outline is about 2.5:1, with
+# at least the edge margin west and east of the lanes for the spine's end stages.
+set lane_master wdec_lane
+set lane_channel 10.8
+set spine_height 47.52
+set edge_margin 8.64
+set aspect_ratio 2.5
+
+# Steps of the outline, as for the lane
+set core_margin 2.16
+set die_step_x 1.728
+set die_step_y 2.16
+set macro_halo 2.0
+set tap_distance 25
+set max_utilization 0.70
+set block_rows {upper R0 lower MX}
+
+# Pins by edge: the stream enters west and the words leave east at the spine on M4 and M6. APB
+# sits at the centre of the south edge, the clock and reset of clk near its west corner, and the
+# test ports along the rest of it, on M7 to cross the lower row of lanes.
+set pin_side ""
+set pin_sides {
+    s_axis_* left
+    wb_* right
+    clk bottom
+    rst_n bottom
+    pclk bottom
+    presetn bottom
+    apb_* bottom
+    irq bottom
+    scan_* bottom
+}
+set spine_pins {s_axis_* wb_*}
+set spine_pin_layers {M4 M6}
+set south_pin_layer M7
+set corner_pins {clk rst_n}
+set corner_distance 10.0
+set centre_pins {pclk presetn apb_* irq}
+set centre_span 0.5
+
+# Power grid
+set supply_top_layer M9
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.50
+set max_fanout 24
+
+# Scan: four chains of clk flip-flops and one of pclk flip-flops, after the lanes' chains
+set scan_chains {clk {0 1 2 3} pclk {4}}
+set scan_max_length 2500
+
+# Reports
+set loop_register {}

@@ -1,0 +1,13 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilization_pct,record
+lane-place-1,wdec_lane,placement,0.0,0.0,-9.2,-,-,5877,-,44.5,runs/lane-place-1.rst
+top-place-1,wdec_top,placement,-721.0,-3538619.6,30.6,-,-,-,-,-,runs/top-place-1.rst
+top-place-2,wdec_top,placement,-160.0,-770.6,2.4,-,-,-,-,-,runs/top-place-1.rst
+top-place-3,wdec_top,placement,-57.2,-124.8,11.9,-,-,5977,43036,16.2,runs/top-place-1.rst
+lane-equiv-1,wdec_lane,placement,-,-,-,-,-,-,-,-,runs/lane-equiv-1.rst
+lane-place-2,wdec_lane,placement,0.0,0.0,-9.3,-,-,5596,33719,44.1,runs/place-2.rst
+top-place-4,wdec_top,placement,0.0,0.0,24.7,-,-,5946,42712,16.1,runs/place-2.rst
+top-equiv-1,wdec_top,placement,-,-,-,-,-,-,-,-,runs/lane-equiv-1.rst
+top-place-5,wdec_top,placement,-180.9,-114901.2,27.8,-,-,6034,43776,-,runs/place-2.rst
+top-place-6,wdec_top,placement,-51.9,-83.5,27.2,-,-,-,-,-,runs/place-2.rst
+lane-place-3,wdec_lane,placement,0.0,0.0,-9.2,-,-,5617,34065,44.3,runs/place-2.rst
+top-place-7,wdec_top,placement,0.0,0.0,28.4,-,-,6264,43081,17.0,runs/place-2.rst
