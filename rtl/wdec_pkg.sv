@@ -8,8 +8,8 @@ package wdec_pkg;
   localparam int ROW_BITS = 16;
   localparam int TID_BITS = 3;
 
-  // lane count, six or eight
-  localparam int NUM_LANES = 8;
+  // lane count, six or eight; six from the first synthesis (runs/sizing-1.rst)
+  localparam int NUM_LANES = 6;
 
   // chunk header fields
   localparam logic [7:0] HEADER_TAG = 8'hC5;
