@@ -84,7 +84,8 @@ module wdec_dec_symbol (
   end
 
   // check the end against LENGTH
-  assign last_end = bound[group_count];
+  // Clamp the index at the last bound, since a 3-bit count could otherwise read past the array.
+  assign last_end = bound[group_count[2] ? 3'd4 : group_count];
   assign end_position = 14'({group_half, 5'd0}) + 14'(last_end);
   assign mismatch = group_finish && !group_raw && (group_overrun || end_position != slot_length[group_slot]);
 
