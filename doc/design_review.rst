@@ -7,9 +7,10 @@ working concrete cases through it and recomputing its budgets. Rows DR-1 to DR-1
 come from the first review and rows SR-1 to SR-6 from a second review of the revised
 architecture. The fixes are part of *WDEC specification* and *WDEC interface*.
 
-The last column names the testbench run (``+test=NAME``) or the run record in
-``runs/`` that covers the row. A run record that does not exist yet leaves its row
-open.
+The last column names the testbench run (``+test=NAME``, listed in
+``designs/wdec_top.json``) or the run record in ``runs/`` that covers the row. The
+testbench runs at the package's lane count, six lanes. A row whose run record does
+not exist yet is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -29,15 +30,15 @@ open.
      - The 64-bit window steps by 32 bits and the pointer stays below 32, so four
        codes of up to 8 bits end inside it. An escape carried past the window takes
        its allowed extra cycle.
-     - testbench runs uniform and escapes, with their figures
+     - runs uniform and escapes, with their figures
    * - DR-2
      - high
      - Four chained 64:1 selections in the pointer loop take about 1.6 ns at SS
        (about 344 ps each in SLVT) against 909 ps.
      - The loop holds one 32:1 selection of a registered four-codeword jump and the
        window step. The four offsets are found one stage later.
-     - placed timing run record of the pointer loop (slow corner, with scan, clock
-       gates, derates and uncertainty, at most 85% of the period)
+     - ``runs/place-2.rst`` (pointer loop 680 ps with setup, 75% of the period, at
+       placement in the eight-lane build)
    * - DR-3
      - high
      - Chunk X (rows 0x0100 to 0x011F) has sent 10 of 23 beats on TID 0 when the
@@ -45,7 +46,7 @@ open.
        rest of X, and the block hangs.
      - Y is accepted and held in its lane, which keeps Y's first word until X
        completes. Nothing waits at the input.
-     - testbench run order
+     - run order
    * - DR-4
      - high
      - With every lane decoding one chunk and holding another, the next header
@@ -53,7 +54,7 @@ open.
        to 87% of target with 4 to 9 exponent beats a chunk).
      - Slots are granted by credit on ``s_axis_credit``, starting at
        ``2 x NUM_LANES``, so a header sent with a credit always finds a slot.
-     - testbench runs sizes and workload
+     - runs sizes and workload
    * - DR-5
      - medium
      - Lane 7's beat credit returns 17 to 20 cycles after its beat left the
@@ -62,7 +63,7 @@ open.
      - Raw and exponent beats alternate in the chunk and drain into two SRAMs in
        parallel. Four beat buffers cover the credit round trip to the farthest
        column.
-     - testbench runs raw and workload
+     - runs raw and workload
    * - DR-6
      - medium
      - A raw-exponent chunk is 33 beats, so eight lanes at 4 weights a cycle need
@@ -70,7 +71,7 @@ open.
      - None inside the block, because the limit follows from the port width. The
        specification and the README state it, the throughput goal is measured on
        Huffman chunks, and raw chunks have a separate figure.
-     - testbench run raw, its figure reported beside the workload figure
+     - run raw, with ``FIGURE raw_throughput_pct`` beside the workload figure
    * - DR-7
      - medium
      - A lane ends chunk A while chunk B (table 5) is still arriving, takes the
@@ -78,16 +79,17 @@ open.
        so B decodes wrongly with no error.
      - Each slot has its own table registers, loaded when the slot takes its
        header.
-     - testbench run tables
+     - run tables
    * - DR-8
      - high
      - At six lanes, six open chunks fill the lanes and a seventh stream's header
        blocks the beats that would free one. Three columns also give a 1.86:1
        outline against 2.5:1.
      - Credits bound the open chunks to the free slots (12 slots for 8 streams).
-       The six-lane top extends the spine about 75 um past the lanes at each end.
-     - testbench runs in a six-lane build, and the six-lane floorplan run record if
-       six lanes are chosen
+       The six-lane top extends the spine about 80 um past the lanes at each end.
+     - ``NUM_LANES`` is now 6 (``runs/sizing-1.rst``), and the whole testbench
+       runs at six lanes. The six-lane floorplan is open until the top is placed
+       at six lanes.
    * - DR-9
      - medium
      - A header of 4,000 bits with TLAST on the fifth exponent beat makes the lane
@@ -96,7 +98,7 @@ open.
      - The dispatcher checks the header, derives the beat count and drops a chunk
        with a bad header or a misplaced TLAST. Its packet is discarded to TLAST,
        its credit returns and a sticky error bit is set.
-     - testbench run errors
+     - run errors
    * - DR-10
      - medium
      - ``rst_n`` asserted while a table beat is in the broadcast pipeline leaves
@@ -105,7 +107,7 @@ open.
      - ``TABLE_VALID`` in the ``clk`` domain is cleared by ``rst_n`` and set when
        the table beat is injected. A header naming an invalid table is dropped with
        ``BAD_TABLE``.
-     - testbench run tables (``clk`` reset during a table load)
+     - run tables (``clk`` reset during a table load)
    * - DR-11
      - rejected
      - Taking the output delay against the clock at the port, ``wb_*`` must arrive
@@ -115,8 +117,8 @@ open.
        registers, so insertion delay cancels. With a minimum input delay of 0 ps
        the stream inputs need about 40 ps of hold padding, which the top's hold-fix
        budget holds.
-     - port slack in the first whole sign-off run record, and the hold-fix area
-       report
+     - open, until a sign-off run record gives the port slack with the clock tree
+       and the hold-fix area
    * - DR-12
      - medium
      - The clock trunk from the southwest corner to the farthest lane pin is about
@@ -125,25 +127,25 @@ open.
      - The trunk runs north on M7 and east on M6 under a double-width,
        double-spacing rule, and the tree is built with the clock wire RC of M6 and
        M7 (about 0.42 ps/um, 260 ps).
-     - clock tree run record, with the flat insertion and skew check
+     - open, until a clock tree run record gives the flat insertion and skew
    * - SR-1
      - high
      - A dropped chunk never released the later overlapping chunk that waited for
        it, so the waiter kept its first word and its lane stalled.
      - A drop is a completion and clears the waiter's mask bit.
-     - testbench run order
+     - run order
    * - SR-2
      - high
      - A chunk overlapping two earlier chunks waited for only one of them and could
        overtake the other on the shared rows.
      - The wait mask covers every earlier overlapping chunk in flight.
-     - testbench run order
+     - run order
    * - SR-3
      - high
      - A lane that decoded the later of two overlapping chunks first kept its held
        word, never decoded the earlier chunk, and deadlocked the block.
      - Each lane decodes its chunks in header order.
-     - testbench run order
+     - run order
    * - SR-4
      - high
      - Reading "the last word has left" as leaving the lane let a later overlapping
@@ -151,14 +153,14 @@ open.
        still on its way.
      - Completion is acceptance of the last word at the output (``wb_valid`` and
        ``wb_ready``), and slots and credits are released then.
-     - testbench run order
+     - run order
    * - SR-5
      - medium
      - Toggle synchronizers lost errors that came close together, and a ``clk``
        reset alone left a toggle that showed as a false error.
      - Sticky error bits in the ``clk`` domain, synchronized to ``pclk`` as levels
        and cleared by a handshake.
-     - testbench runs errors and resets
+     - runs errors and resets
    * - SR-6
      - high
      - Refilling the decode pipeline at each chunk change costs more than the 1.3
@@ -166,5 +168,4 @@ open.
      - The next chunk's windows are prepared behind the current one, with at most
        one idle cycle at the switch, and the pointer restart stays inside the loop
        budget.
-     - testbench runs workload and sizes, and the placed timing run record of the
-       pointer loop
+     - runs workload and sizes, and ``runs/place-2.rst`` for the pointer loop

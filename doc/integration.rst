@@ -14,8 +14,8 @@ Instantiation
 -------------
 
 Instantiate the top without a parameter override. ``NUM_LANES`` defaults to the
-value in the package ``wdec_pkg``, and the delivered views are built for that value.
-The scan buses are ``5 x NUM_LANES + 5`` bits wide (45 at eight lanes).
+value in the package ``wdec_pkg``, which is 6, and the delivered views are built for
+that value. The scan buses are ``5 x NUM_LANES + 5`` bits wide (35 at six lanes).
 
 .. code-block:: systemverilog
 
@@ -46,8 +46,8 @@ The scan buses are ``5 x NUM_LANES + 5`` bits wide (45 at eight lanes).
      .apb_pslverr   (apb_pslverr_wdec),
      .irq           (wdec_irq),
      .scan_en       (test_scan_en),
-     .scan_in       (test_scan_in[44:0]),
-     .scan_out      (test_scan_out[44:0])
+     .scan_in       (test_scan_in[34:0]),
+     .scan_out      (test_scan_out[34:0])
    );
 
 
@@ -65,7 +65,8 @@ of their clocks. Keep both clocks running while the resets are low, because the 
 the reset synchronizers reset synchronously. Hold ``rst_n`` low for at least 16
 ``clk`` cycles, which covers the reset pipeline through the spine to the farthest
 lane, and ``presetn`` low for at least 4 ``pclk`` cycles. The two resets may be
-released in either order.
+released in either order. The APB port answers from the fifth rising ``pclk`` edge
+after ``presetn`` rises.
 
 A reset of the ``clk`` domain alone drops all chunks in flight and restores the
 chunk credits, so reset the stream source with ``rst_n``. At power-up you bring the
@@ -76,7 +77,7 @@ block up as follows:
 3. For each code table, write ``STAGE[0]`` to ``STAGE[15]`` and ``TABLE_INDEX``,
    write 1 to ``TABLE_LOAD`` and wait until ``STATUS.LOAD_BUSY`` reads 0.
 4. Set ``CTRL.IRQ_ENABLE`` if you use ``irq``.
-5. Start the stream with ``2 x NUM_LANES`` chunk credits.
+5. Start the stream with ``2 x NUM_LANES`` (12) chunk credits.
 
 
 Port timing
@@ -135,16 +136,17 @@ and Stream rules) states in full:
 * After ``rst_n``, reset the credit count and start each TID again with a header.
 * Keep at least ``NUM_LANES`` packets open for full throughput.
 
-At eight lanes the block takes about 350 bits a cycle of Huffman traffic. Raw
-exponent chunks are limited by the 512-bit port to about 31 weights a cycle.
+At six lanes a stream of Huffman chunks with five exponent beats each takes about
+264 bits a cycle, and a stream of raw-exponent chunks keeps the 512-bit port busy
+77% of the time.
 
 
 Output
 ------
 
-At full throughput the block makes one word a cycle at eight lanes, so the weight
-buffer must hold ``wb_ready`` at 1 in nearly all cycles. Words of one row leave in
-the header order of their chunks, and words of chunks that do not share a row may
+At full throughput the block makes three words in four cycles at six lanes, so the
+weight buffer must accept a word in three cycles of four on average. Words of one row
+leave in the header order of their chunks, and words of chunks that do not share a row may
 interleave. ``rst_n`` drops ``wb_valid`` without a transfer, so reset the weight
 buffer's input with the block or discard the word it offered.
 
@@ -171,7 +173,7 @@ Power
 The block has one supply pair, VDD and VSS. In the top's views the supply pins are on
 the M9 mesh, at micro-bump sites on a 50 um square pitch with VDD and VSS
 alternating. The static IR budget is 3% per rail from those bump sites to the cells,
-1.0% in the lane and 2.0% in the top, with each of the 40 macros drawing 3 mW. The
+1.0% in the lane and 2.0% in the top, with each of the 30 macros drawing 3 mW. The
 drop from the package to the bumps is outside this budget. M8 and M9 over the block
 hold its power mesh, so keep chip signals off them.
 
@@ -210,7 +212,8 @@ figures that include one, are estimates.
 Status
 ------
 
-Nothing is signed off yet. The measured results, and the figures that still miss a
-target, are kept in the results table of the README and in the run records under
-``runs/``. Check there which views have been built from a routed database and which
-checks have passed before you use them.
+Nothing is signed off yet. The run records so far cover placement of the lane and of
+an eight-lane top. The measured results, and the figures that still miss a target,
+are kept in the run records under ``runs/``, which ``runs/runs.csv`` lists. Check
+there which views have been built from a routed database and which checks have
+passed before you use them.

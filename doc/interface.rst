@@ -5,7 +5,7 @@ WDEC interface
 This document specifies everything that can be seen at the ports and registers of
 ``wdec_top``, and the ports and protocols of the lane partition ``wdec_lane``. Bit
 ranges are written ``[msb:lsb]``, and stream bit ``i`` counts from 0. ``N`` stands
-for ``NUM_LANES`` (8, always even).
+for ``NUM_LANES``, which is 6 and always even.
 
 
 Top ports
@@ -75,7 +75,7 @@ Top ports
    * - ``wb_ready``
      - in
      - 1
-     - registered inside
+     - reaches only registers inside
    * - ``apb_paddr``
      - in
      - 12
@@ -91,7 +91,8 @@ Top ports
    * - ``apb_pstrb``
      - in
      - 4
-     - byte strobes, honoured by ``CTRL``, ``TABLE_INDEX`` and ``STAGE``
+     - byte strobes, honoured by ``CTRL``, ``TABLE_INDEX`` and ``STAGE`` and
+       ignored by the command registers
    * - ``apb_pprot``
      - in
      - 3
@@ -118,11 +119,11 @@ Top ports
      - scan shift enable, also the test enable of the clock gates
    * - ``scan_in``
      - in
-     - 5N + 5
+     - 5N + 5 (35)
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 5N + 5
+     - 5N + 5 (35)
      - scan chain outputs
 
 Chain ``j`` (0 to 4) of lane ``k`` is bit ``5k + j`` of ``scan_in`` and
@@ -188,7 +189,8 @@ Exponent stream
 ~~~~~~~~~~~~~~~
 
 Stream bit ``i`` is bit ``i%512`` of exponent beat ``i/512``. Bits at or above
-``LENGTH`` in the last exponent beat are ignored.
+``LENGTH`` in the last exponent beat are ignored, and the decode rule reads them
+as 0.
 
 In Huffman mode the stream holds 1,024 codewords back to back, weight 0 first. The
 first stream bit of a codeword is the most significant bit of its code. An escape
@@ -424,7 +426,7 @@ packets open.
 Chunk credits
 ~~~~~~~~~~~~~
 
-After the ``clk`` domain leaves reset you hold ``2N`` credits. You spend one on each
+After the ``clk`` domain leaves reset you hold ``2N`` (12) credits. You spend one on each
 header beat and get one back for each cycle in which ``s_axis_credit`` is 1. The
 block returns a credit when a chunk completes or is dropped. Several returns in one
 cycle are queued and pulsed on consecutive cycles.
@@ -440,13 +442,18 @@ free slot of the next lane that has one, in round-robin order starting from the 
 after the last one chosen. Within a lane, slot 0 is taken first. A bad header takes
 no slot. Each lane decodes its chunks in header order.
 
+The slot for the next header is chosen a cycle ahead, so a good header that reaches
+the dispatcher in the cycle after a slot was assigned waits one cycle.
+
 Completion
 ~~~~~~~~~~
 
 A chunk completes in the cycle in which its last word (``k`` = 31) is accepted at the
 output (``wb_valid`` and ``wb_ready`` both 1), or in the cycle in which the
 dispatcher drops it. Its slot and its credit are released at completion, so a slot
-id stays with its chunk until the last word has left the block.
+id stays with its chunk until the last word has left the block. The dispatcher frees
+the slot, clears the chunk's bit in the wait masks and queues the credit one cycle
+after it sees the completion or decides the drop.
 
 Output order
 ~~~~~~~~~~~~
@@ -505,7 +512,7 @@ Errors are sticky bits in the ``clk`` domain, read in ``ERROR``.
      - Chunk dropped.
    * - 4
      - ``EARLY_TLAST``
-     - TLAST before the derived last beat, the header included
+     - TLAST on a good header, or before the derived last beat
      - Chunk dropped.
    * - 5
      - ``LATE_TLAST``
@@ -516,17 +523,20 @@ Errors are sticky bits in the ``clk`` domain, read in ``ERROR``.
      - ``LENGTH_MISMATCH``
      - the 1,024th codeword of a Huffman chunk ends anywhere but at stream bit
        ``LENGTH``
-     - Words delivered. A weight whose codeword is not wholly inside the first
-       ``LENGTH`` bits is unspecified.
+     - All 32 words delivered. A weight whose codeword ends within the first
+       ``LENGTH`` bits follows the decode rule. The other weights are unspecified.
 
 The header checks are made in the order of the table, and one header sets only the
-first bit that fails.
+first bit that fails. A header that fails a check and also carries TLAST sets only
+that check's bit, and its packet ends with it.
 
 A dropped chunk delivers no word. Its credit returns, it completes for the overlap
 rules (so chunks waiting on it are released), it counts in ``CHUNKS_DROPPED``, and
-the rest of its packet is discarded up to TLAST. A chunk dropped for TLAST after it
-took a slot is cancelled in its lane by an ABORT beat. Packets that follow, on any
-TID, are handled normally.
+the rest of its packet is discarded up to TLAST. When a chunk that took a slot is
+dropped for TLAST, the beat that fails the check (the early TLAST beat, or the
+derived last beat without TLAST) is sent to the lane as an ABORT beat in its place.
+A lane therefore never receives ABORT for a slot whose capture is complete. Packets
+that follow, on any TID, are handled normally.
 
 
 APB registers
@@ -569,7 +579,7 @@ The registers are in the ``pclk`` domain, 32 bits wide, at word addresses
      - ``ERROR_CLEAR``
      - WO
      -
-     - ``[6:0]`` write 1 to clear the error bit
+     - ``[6:0]`` write 1 to clear the error bit, a mask of 0 does nothing
    * - ``0x014``
      - ``TABLE_INDEX``
      - RW
@@ -617,15 +627,17 @@ by ``rst_n``. Bits not listed are reserved. They read as 0 and ignore writes.
 Access rules
 ~~~~~~~~~~~~
 
-``apb_pready`` is 1 in the access phase (no wait states), except while the
-``pclk`` domain is in reset. ``apb_pslverr`` is 1 for an unmapped address, a write to
-a read-only register, and a refused write. A refused access has no effect, and its
-read data is 0. A read of a write-only register completes without an error, and its
-read data is not specified.
+``apb_pready`` is 1 in the access phase (no wait states), except around a reset of
+the ``pclk`` domain. It is 0 from the first rising ``pclk`` edge after ``presetn``
+falls until the fifth rising edge after ``presetn`` rises, which is three cycles after
+the reset synchronizer releases. ``apb_pslverr`` is 1 for an unmapped address, a
+write to a read-only register, and a refused write. A refused access has no effect,
+and its read data is 0. A read of a write-only register completes without an error
+and reads 0.
 
 Writes to ``CTRL``, ``TABLE_INDEX`` and ``STAGE`` honour ``apb_pstrb``. Writes to
-the command registers (``ERROR_CLEAR``, ``TABLE_LOAD`` and ``SNAPSHOT``) take
-``apb_pwdata`` as it is.
+the command registers (``ERROR_CLEAR``, ``TABLE_LOAD`` and ``SNAPSHOT``) ignore it
+and take ``apb_pwdata`` as it is.
 
 Commands
 ~~~~~~~~
@@ -633,7 +645,9 @@ Commands
 A command crosses to ``clk`` by a four-phase request and acknowledge handshake with
 its data held stable. Its busy bit in ``STATUS`` is 1 from the write until the
 handshake ends. A command write is refused while its busy bit is 1 or while
-``STATUS.CLK_RESET`` is 1. Writing 0 to the command bit is accepted and does nothing.
+``STATUS.CLK_RESET`` is 1. Writing 0 to the command bit, or a mask of 0 to
+``ERROR_CLEAR``, is accepted and does nothing, even while the busy bit or
+``STATUS.CLK_RESET`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -644,9 +658,10 @@ handshake ends. A command write is refused while its busy bit is 1 or while
    * - ``TABLE_LOAD``
      - Once all lanes have a free beat buffer, injects one TABLE beat into the
        broadcast pipeline (the staging area with ``TABLE_INDEX`` in bits
-       ``[511:508]``) and sets ``TABLE_VALID[index]`` in the same cycle.
-       ``LOAD_BUSY`` falls after that. Writes to ``STAGE`` and ``TABLE_INDEX`` are
-       refused while ``LOAD_BUSY`` is 1.
+       ``[511:508]``) and sets ``TABLE_VALID[index]`` in the same cycle. The
+       injection holds the stream for two cycles. ``LOAD_BUSY`` falls after that.
+       Writes to ``STAGE`` and ``TABLE_INDEX`` are refused while ``LOAD_BUSY`` is
+       1.
    * - ``SNAPSHOT``
      - Copies ``TABLE_VALID`` and the three counters at one ``clk`` edge. When
        ``SNAPSHOT_BUSY`` has fallen, the ``pclk`` side holds the copies until the
@@ -703,10 +718,15 @@ After ``rst_n`` alone the source must reset its credit count to ``2N`` with the
 block, and start each TID again with a header, because the block has dropped the
 packets it held.
 
-A table load cut short by ``presetn`` leaves the contents of that table index
-unspecified, and the index may be marked valid, so you must load it again. Whether a
-snapshot or an error clear cut short by ``presetn`` takes effect in the ``clk``
-domain is not specified.
+A ``presetn`` during a table load cancels the load unless the dispatcher has already
+accepted the injection. A cancelled load writes nothing and leaves ``TABLE_VALID``
+as it was. An accepted load still injects its TABLE beat with the index copied at
+the start of the load, but part of its data may already be reset, and
+``TABLE_VALID[index]`` is set. Only that index can be spoiled, so you must load it
+again. Whether a snapshot or an error clear cut short by ``presetn`` takes effect in
+the ``clk`` domain is not specified.
+
+The minimum reset widths are given in *WDEC integration*, section Clocks and resets.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -724,10 +744,9 @@ First cycle after a reset
        refused until ``STATUS.CLK_RESET`` reads 0.
    * - ``presetn``
      - An APB access begun in the first cycle after ``presetn`` rises waits
-       (``apb_pready`` 0) until the ``pclk`` domain has left reset, then completes
-       normally. ``STATUS.CLK_RESET`` and ``ERROR`` show the ``clk`` domain's state
-       once their synchronizers have refilled, and may read their reset values
-       before that.
+       (``apb_pready`` 0) until the fifth rising ``pclk`` edge after ``presetn``
+       rises, then completes normally. By then the synchronizers have refilled, so
+       ``STATUS.CLK_RESET`` and ``ERROR`` show the ``clk`` domain's state.
 
 
 Requests that meet
@@ -741,9 +760,10 @@ Requests that meet
      - Outcome
    * - Chunks in flight whose rows overlap
      - Each shared row leaves in header order (see `Output order`_).
-   * - A completion or drop and a good header in the same cycle
-     - The completing chunk is not in flight for the new header, so the new chunk
-       is not held by it.
+   * - A completion and a good header at the dispatcher in the same cycle
+     - The completing chunk is still in flight for the new header. The new chunk
+       records it in its wait mask, and the release one cycle later clears that
+       bit.
    * - A table load and headers in flight
      - Headers accepted before the TABLE beat is injected use the old contents, or
        are dropped with ``BAD_TABLE`` if the index was not valid. Headers accepted
@@ -753,8 +773,12 @@ Requests that meet
      - The lane handles its beats in arrival order. A header copies its table with
        the writes of all TABLE beats that reached the lane before it, and with none
        of those that came after it.
-   * - ``ERROR_CLEAR`` and an error event on the same bit in the same ``clk`` cycle
-     - The event wins and the bit stays 1.
+   * - ``ERROR_CLEAR`` and an error event on the same bit
+     - The clear starts in the ``clk`` cycle in which the ``clk`` side takes the
+       request (``clear_start`` of ``wdec_status_errors``) and is applied at the
+       end of the next cycle. Error events are registered once before the sticky
+       bits, so an event whose pulse (``error_event``) is in the start cycle or
+       later survives the clear, and one a cycle earlier is cleared.
    * - A command, or a write to ``STAGE`` or ``TABLE_INDEX``, while the busy bit
        that guards it is 1
      - Refused (see `Commands`_).
@@ -868,10 +892,13 @@ credit. The lane handles its beats in arrival order:
 * A TABLE beat with index ``t`` is written to table store words ``8t`` to ``8t+7``.
 * A HEADER copies its table (``LIMIT``, ``OFFSET``, ``SYMBOL``, ``ESC_SYMBOL`` and
   ``ESC_ENABLE``, 398 bits) into the slot's table registers, with its ``MODE``,
-  ``LENGTH`` and ``BASE``.
+  ``LENGTH`` and ``BASE``. A raw-exponent header loads the table registers with
+  zeros, because its index may name a table that was never loaded.
 * A RAW or EXP beat goes into the slot's raw or exponent SRAM (see *WDEC
   specification*, section Memories).
-* An ABORT cancels the slot's capture and frees the slot.
+* An ABORT cancels the slot's capture and frees the slot. It takes the place of the
+  beat on which the dispatcher found the TLAST error, so it always meets a slot whose
+  capture is incomplete.
 
 A slot is captured when its 16 RAW beats and ``E`` EXP beats are written. It is
 decoded once the lane's older slot, in header order, is done.
@@ -890,10 +917,13 @@ and the word from lane flops.
 
 The lane registers ``mw_ready`` at its edge. When that copy is 1 in cycle ``t+1``
 and the lane offered a word in cycle ``t``, the word was taken, and the lane offers
-its next word (or drops ``mw_valid``) from cycle ``t+2``. The top does not raise
-``mw_ready`` in the cycle right after a transfer, because the lane has not yet seen
-it. A word offered and not taken stays on ``mw_data`` with ``mw_valid`` at 1. A lane
-can therefore hand over at most one word in two cycles.
+its next word (or drops ``mw_valid``) from cycle ``t+2``. A word offered and not
+taken stays on ``mw_data`` with ``mw_valid`` at 1.
+
+The merge stage sets ``mw_ready`` from a decision made in the cycle before. It does
+not count ``mw_valid`` in the cycle right after a transfer, because the lane still
+shows the taken word then. The next word is counted in cycle ``t+2`` and taken in
+cycle ``t+3`` at the earliest, so a lane hands over at most one word in three cycles.
 
 .. list-table:: Back-to-back transfers
    :header-rows: 1
@@ -916,16 +946,16 @@ can therefore hand over at most one word in two cycles.
      - A
      - B
      - B
-     - C
+     - B
    * - ``mw_ready``
      - 1
      - 0
-     - 1
      - 0
      - 1
+     - 0
    * - transfer
      - A
      -
+     -
      - B
      -
-     - C

@@ -11,8 +11,8 @@ decoded bit-exact.
 
 The block is built on ASAP7 with the yield-approved cell list. It is a top level,
 ``wdec_top``, that holds ``NUM_LANES`` copies of one hardened lane partition,
-``wdec_lane``. ``NUM_LANES`` is 8 and may be set to 6 after the first synthesis
-(see `Sizing`_). The sizes in this document assume eight lanes. The ports,
+``wdec_lane``. ``NUM_LANES`` is 6, chosen from the first synthesis (see
+`Sizing`_), and the sizes in this document are for six lanes. The ports,
 registers and chunk format are specified in *WDEC interface*, and the chip-level
 rules in *WDEC integration*.
 
@@ -32,12 +32,12 @@ rules in *WDEC integration*.
    * - Cells
      - about 222,000 placed, with no banned cell in any netlist
    * - Macros
-     - 40 ``fakeram7_128x64``, five in each lane
+     - 30 ``fakeram7_128x64``, five in each lane
    * - Static IR drop
      - 3% per rail over both levels
 
-Measured figures are not part of this document. They are kept in the results
-table of the README and in the run records under ``runs/``.
+Measured figures of the layout are kept in the run records under ``runs/``, which
+``runs/runs.csv`` lists.
 
 
 Data flow
@@ -55,14 +55,15 @@ the output.
 
 A lane writes each SRAM 64 bits a cycle, so it takes eight cycles to store a beat
 and can absorb one raw and one exponent beat in eight cycles. This is why
-packets are interleaved and why raw and exponent beats alternate. At eight lanes the
-block finishes one chunk per 32 cycles on average, so a chunk with ``E`` exponent
-beats needs ``17 + E`` beats in 32 cycles. A chunk of five exponent beats needs
-22 x 512 / 32 = 352 bits a cycle. A raw-exponent chunk has 33 beats, one more than
-the port carries in 32 cycles, so raw traffic at eight lanes is limited by the input
-port to 32 x 32 / 33, about 31 weights a cycle.
+packets are interleaved and why raw and exponent beats alternate. At six lanes the
+block finishes one chunk per 256 / 6 = 42.7 cycles on average, so a chunk with ``E``
+exponent beats needs ``17 + E`` beats in 42.7 cycles. A chunk of five exponent beats
+needs 22 x 512 / 42.7 = 264 bits a cycle, and a raw-exponent chunk of 33 beats keeps
+the port busy 77% of the time. At eight lanes a raw chunk would need one beat more
+than the port carries in 32 cycles, which limits raw traffic to 32 x 32 / 33, about
+31 weights a cycle.
 
-Chunk slots are granted by credit. The source starts with ``2 x NUM_LANES``
+Chunk slots are granted by credit. The source starts with ``2 x NUM_LANES`` (12)
 credits, spends one on each header and gets one back for each cycle in which
 ``s_axis_credit`` is 1. A header sent with a credit always finds a free slot, so a
 busy lane does not hold the single ``s_axis_tready`` low.
@@ -115,20 +116,23 @@ Top units
      - Takes the stream through a two-entry skid buffer with a registered
        ``s_axis_tready``. Checks each header, derives the beat count, assigns a
        slot and keeps the TID-to-slot map until TLAST. Records the wait mask of
-       each chunk, drops bad chunks, returns credits and sends an ABORT beat when a
-       chunk is dropped after it took a slot. Holds four beat credits for each lane.
+       each chunk, drops bad chunks and returns credits. Sends an ABORT beat in
+       place of the early or late TLAST beat of a chunk that took a slot. Holds four
+       beat credits for each lane.
    * - Broadcast pipeline
      - One register stage per lane column along the spine. Carries the beat, its
-       kind and slot, the lane select and the hold level of each slot.
+       kind and slot, the lane select, the hold level of each slot and an idle bit
+       for each lane that has no chunk in flight.
    * - Merge pipeline
      - One stage per column, flowing east. Each stage passes the upstream word or
-       takes a word from one of its two lanes. Arbitration is work-conserving and
-       serves each lane at least once every ``NUM_LANES`` cycles. A skid buffer at
-       the east end registers ``wb_valid`` and ``wb_ready`` and marks a chunk
-       complete when its last word is accepted.
+       takes a word from one of its two lanes, by the rules under
+       `Merge arbitration`_. A three-entry buffer at the east end drives
+       ``wb_valid`` from a register and marks a chunk complete when its last word
+       is accepted.
    * - APB register file
      - APB4 slave on ``pclk`` with control, status, error, snapshot and table
-       staging registers.
+       staging registers. Holds ``apb_pready`` low for three cycles after the
+       ``pclk`` reset synchronizer releases.
    * - Loader and status
      - Carries the table load, snapshot and error clear commands into the ``clk``
        domain, injects table beats, and keeps ``TABLE_VALID``, the sticky error
@@ -140,6 +144,34 @@ Top units
 The spine has one register stage per lane column on each of the broadcast, merge,
 credit return, status and lane reset paths. Each lane-facing signal at the top is launched or
 captured by a spine register in that lane's column.
+
+Dispatcher timing
+~~~~~~~~~~~~~~~~~
+
+The dispatcher decides on one beat a cycle. It chooses the slot for the next header a
+cycle ahead, from registered state, so a good header that follows a slot assignment in
+the next cycle waits one cycle. Completions and drops free their slot, lower the hold
+levels they release and queue their chunk credit one cycle after the dispatcher sees
+them, so they stay off the path of the stream decision. A table load holds the stream
+for two cycles, one to request the injection and one to inject the TABLE beat.
+
+Merge arbitration
+~~~~~~~~~~~~~~~~~
+
+The slots of the output stream are owned by the lanes in turn, so each lane owns one
+slot in every ``NUM_LANES`` cycles. A lane that has a word when its own slot reaches its
+column always gets that slot, because no stage west of the owner takes it. An empty
+slot can be taken by a lane in the owner's column or in a column east of it, and by any
+lane when the owner has no chunk in flight, which the idle bits of the broadcast
+pipeline show. A slot owned by a busy lane further east therefore passes a west column
+empty even when a lane there has a word, so the merge is not fully work-conserving.
+
+A stage does not count a lane's ``mw_valid`` in the cycle after it took a word, because
+the lane has not yet seen the take and still shows the old word. A lane therefore
+delivers at most one word every three cycles. The pipeline is told to move a cycle
+before the output's ``wb_ready`` for that cycle is known, so the east buffer holds
+three words (the output register and two spare entries) to keep room for the word
+pushed in between.
 
 
 Lane units
@@ -160,8 +192,9 @@ chunk's capture ends first.
      - Four beat buffers. Writes each RAW or EXP beat into its slot's SRAM, 64 bits
        a cycle, raw and exponent in parallel. Writes each TABLE beat into the table
        store and, on a HEADER, copies the chunk's table into the slot's table
-       registers. Handles beats in arrival order and returns a beat credit as each
-       buffer drains.
+       registers, or zeros for a raw-exponent chunk, whose index may name a table
+       that was never loaded. Handles beats in arrival order and returns a beat
+       credit as each buffer drains.
    * - Length decode
      - The 64-bit window with the length, next offset and two- and four-codeword
        jumps at each of the 64 offsets.
@@ -275,7 +308,7 @@ location after placement.
      - top chain 4
      - ``pclk``
 
-At eight lanes both buses are 45 bits wide.
+At six lanes both buses are 35 bits wide.
 
 
 Floorplan
@@ -284,46 +317,55 @@ Floorplan
 Lane
 ~~~~
 
-The lane's 26,000 cells take about 4,000 um² at about 0.15 um² each. Each macro
-with a 2 um halo takes (16.72 + 4) x (21.60 + 4) = 530 um², or 2,650 um² for five.
-Utilization is the placed standard-cell area (taps counted, fill and decap not) over
-the core less the macros and their halos. At 48% the cells need 4,000 / 0.48 =
-8,330 um², and the core 8,330 + 2,650 = 10,980 um². An outline of 1.5:1 then gives
-about 128 x 86 um.
+The lane's outline is sized from its synthesized standard-cell area. Utilization is
+the placed standard-cell area (taps counted, fill and decap not) over the core less
+the macros and the parts of their 2 um halos that lie inside it. The cells are grown
+by 25%, the growth expected after synthesis, and must fill 48% of that area at the
+end of the flow.
 
-All signal pins lie on the south edge in LEF terms, which faces the spine, with the
-clock pin at its centre. The lane has 1,066 pins, and the 128 um edge offers
-2,666 M5 tracks at 48 nm, so the pins fit on alternate tracks.
+The lane synthesizes to about 29,000 cells in 4,755 um², about 0.16 um² a cell.
+The first placements grew the area by 18% (scan flops 11%, repair buffers 5%, taps
+1%), and the clock tree and hold repair are expected to add about 7%. The five macros
+with the halo inside the core take 2,331 um², so the core needs
+4,755 x 1.25 / 0.48 + 2,331 = 14,714 um². With a 1.5:1 die, a 2.16 um core margin
+and the die rounded to whole steps (2.16 um in y and 1.728 um in x), the lane is
+155.52 x 103.68 um. The placed lane fills 44.3% of its core and should end near 47%
+after the clock tree and hold repair.
+
+All signal pins lie on the south edge in LEF terms, which faces the spine, between
+the two macro columns, on M3 and M5, with the clock pin at the centre on M5. The
+span between the columns is about 114 um and offers about 2,370 M5 tracks at 48 nm,
+so the 1,066 pins fit on alternate tracks.
 
 The macros keep R0 or MY orientation. Their pins are on M4 along one side edge (the
-west edge in R0), and each macro stands with that edge toward the logic it serves,
-so a macro in R0 sits east of its logic and one in MY west of it. The exponent
-buffers and the table store are placed nearest the length decode and boundary
-resolution, which form the wire-bound centre of the lane. The raw-plane buffers are
-placed by the output pins on the south edge, next to reassembly.
+west edge in R0), and each macro stands with that edge toward the logic it serves.
+The raw-plane buffers stand at the south ends of the west and east core edges, next
+to the output pins, with the exponent buffers above them. The west column is in MY
+and the east column in R0. The table store stands at the centre of the north edge in
+R0.
 
 Top
 ~~~
 
-The top has two rows of four lanes with a horizontal spine between them. The upper
+The top has two rows of three lanes with a horizontal spine between them. The upper
 row is in R0 and the lower row is mirrored (MX), so both face the spine. Lane ``k``
 stands in column ``k/2``, in the upper row when ``k`` is even. Channels between
-lanes are at most 12 um wide.
+lanes are 10.8 um wide.
 
-Four lanes and three channels take 4 x 128 + 3 x 12 = 548 um. With about 9 um at
-each end for the pin stages and core margin the outline is 566 um wide, and at 2.5:1
-it is 226 um high. The two rows take 172 um, which leaves a spine of about 47 um
-after the core margins. The spine carries about 1,050 bus signals (the 512-bit
+Three lanes and two channels take 3 x 155.52 + 2 x 10.8 = 488 um. The two rows take
+207 um, and with a spine of 47.52 um and 2.16 um core margins the die is about
+261 um high. At 2.5:1 it is about 655 um wide, so the spine runs about 80 um past the
+lanes at each end. At least 8.64 um is kept at each end for the pin stages. The
+outline of the six-lane top comes from its placement and is given in the run records.
+The spine carries about 1,050 bus signals (the 512-bit
 broadcast and merge buses with their control). Over 47 um, M4 offers 980 tracks and
 M6 730, and M2 adds what the spine's cells leave, about 2,000 tracks in all. At its
 ends the spine must hold the west bus (519 pins) and the east bus (530 pins). Alternate
 tracks of M4 alone give 490 places, so those pins need M4 and M6 together.
 
-The dispatcher sits at the west end of the spine, the output skid buffer at the east
-end and the APB logic near the centre, where the APB wires arrive over the lower row
-on M7. With six lanes the three columns take about 430 um, so the spine runs about
-75 um past the lanes at each end to keep 2.5:1, and the dispatcher and output stages
-fill those ends.
+The dispatcher fills the west end of the spine, the output buffer the east end, and
+the APB logic sits near the centre, where the APB wires arrive over the lower row on
+M7.
 
 .. list-table:: Ports by edge
    :header-rows: 1
@@ -370,11 +412,11 @@ the spine and east along it on M6, both under a double-width, double-spacing rul
 A balanced tree along the spine reaches the two lane clock pins of each column and
 the spine registers.
 
-The spine centre is about 113 um north of the corner and the last column's centre
-about 493 um east of it, so with the branch to the pin the farthest lane clock pin is
-about 620 um of trunk from the port. Repeated on M6 and M7 the trunk costs about
-0.42 ps/um at the slow corner, which is 260 ps. On M4 and M5 the same trunk costs
-315 to 380 ps, and at the flow's default clock wire RC (51 ohm/um) 485 ps or more.
+The spine centre is about 130 um north of the corner and the last column's centre
+about 494 um east of it, so with the branch to the pin the farthest lane clock pin is
+about 640 um of trunk from the port. Repeated on M6 and M7 the trunk costs about
+0.42 ps/um at the slow corner, which is 270 ps. On M4 and M5 the same trunk costs
+325 to 390 ps, and at the flow's default clock wire RC (51 ohm/um) 500 ps or more.
 The tree is therefore built with the clock wire RC of M6 and M7.
 
 .. list-table:: Clock budgets at the slow corner
@@ -386,7 +428,7 @@ The tree is therefore built with the clock wire RC of M6 and M7.
      - Derivation
    * - Top tree, port to lane pin
      - 350 ps
-     - 260 ps trunk, 90 ps spine branches and drivers
+     - 270 ps trunk, 80 ps spine branches and drivers
    * - Lane tree, pin to flop or macro
      - 200 ps
      -
@@ -436,9 +478,9 @@ Budgets
    * - Top port delays
      - *WDEC integration*, section Port timing
    * - Lane cells
-     - about 26,000, limit 52,000
+     - about 29,000 synthesized and 32,300 placed, limit 52,000
    * - Top cells
-     - about 14,000, limit 28,000
+     - about 20,500 synthesized, limit 28,000
    * - SLVT
      - at most 35% of instances at each level, spent first on the pointer loop
    * - Hold-fix cells
@@ -460,19 +502,20 @@ and each lane input and output goes straight to or from a flop at the lane's edg
 The hold-fix budget must cover input padding. Stream inputs are timed with a
 minimum input delay of 0 ps and need about 40 ps each. Each SRAM input needs about
 55 ps, which is about two BUFx2 (0.073 um² each) at the fast corner. A lane has
-5 x 73 = 365 macro inputs, so its padding comes to about 53 um², or 1.3% of its cell
-area.
+5 x 73 = 365 macro inputs, so its padding comes to about 53 um², or 1.1% of its
+synthesized cell area.
 
-The credit round trip from the dispatcher to the farthest column and back is 17 to
-20 cycles. A raw-exponent chunk needs 33 beats in 256 cycles, 0.13 beats a cycle.
-Four beat buffers carry up to 4 / 20 = 0.2 beats a cycle, and three would still give
-0.15.
+The credit round trip from the dispatcher to the farthest column and back was
+estimated at 17 to 20 cycles with four columns, and three columns shorten it. A
+raw-exponent chunk needs 33 beats in 256 cycles, 0.13 beats a cycle. Four beat
+buffers carry up to 4 / 20 = 0.2 beats a cycle, and three would still give 0.15.
 
 At 4 weights a cycle a chunk takes 256 cycles. A throughput of 99.5% allows
 256 x (1 / 0.995 - 1) = 1.29 idle cycles a chunk, so the chunk switch may cost at
-most one cycle, which gives 99.6%. At eight lanes the block makes one word a cycle,
-so the output must accept a word in nearly all cycles to hold the target. A lane can
-hand over one word in two cycles, four times its need of one word in eight.
+most one cycle, which gives 99.6%. At six lanes the block makes 0.75 words a cycle,
+so the output must accept a word in three cycles of four to hold the target. The
+merge takes at most one word from a lane every three cycles, 2.7 times the lane's
+need of one word in eight.
 
 
 Cell list
@@ -496,29 +539,59 @@ cell-usage report for each level.
 Sizing
 ------
 
-Cells are counted at the first synthesis of the full RTL. ``NUM_LANES`` is then set
-to 6 or 8, whichever brings the total of ``NUM_LANES`` x lane cells + top cells
-nearer 222,000. With ``L`` lane cells and ``T`` top cells, eight lanes are nearer
-while ``7L + T`` is at most 222,000. At the estimates (L = 26,000, T = 14,000) that
-sum is 196,000, so eight lanes are kept.
+``NUM_LANES`` is 6 or 8, whichever brings ``NUM_LANES`` x lane cells + top cells
+nearer 222,000, counted at the first synthesis of the full RTL. The lane and the
+eight-lane top were synthesized by the flow, and the six-lane top by the same script
+with the package set to six lanes (``runs/sizing-1.rst``).
+
+.. list-table:: Cells at the first synthesis
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Lanes
+     - Lane cells
+     - Top cells
+     - Total
+     - From 222,000
+   * - 8
+     - 29,050
+     - 23,837
+     - 256,237
+     - +34,237
+   * - 6
+     - 29,050
+     - 20,471
+     - 194,771
+     - -27,229
+
+Six lanes are nearer, so ``NUM_LANES`` is 6. The placed counts agree, at about
+225,000 cells for six lanes and 296,000 for eight. The lane is larger than the
+26,000 cells first estimated, mostly because the approved flops have only an
+inverted output, so each register bit costs a flop and an inverter, and the lane
+holds about 7,900 register bits. Placement of the eight-lane top added about 13,600
+buffers on the spine's wide buses and reached 37,487 cells, over the top's limit of
+28,000, so the six-lane top must be watched against that limit.
 
 ``NUM_LANES`` must stay even, because the lanes stand in two equal rows. It is set
 in the package ``wdec_pkg`` (``rtl/wdec_pkg.sv``), which both the top and the
-testbench read, so a six-lane build changes only the package. At six lanes the block
-has 12 slots for 8 streams, the floorplan changes as described under `Top`_, and the
-scan buses are 35 bits wide.
+testbench read. At six lanes the block has 30 macros, three lane columns, 12 slots
+for 8 streams and 35-bit scan buses.
 
 The throughput figure of the workload run (``FIGURE throughput_pct``) is 100 times
 the ideal cycles over the measured cycles in the steady part of the run. The ideal
-is one quarter of the weights plus the escapes, divided by ``NUM_LANES``. Raw chunks
-are measured in a run of their own (``FIGURE raw_throughput_pct``), because the input
-port limits them at eight lanes.
+is one quarter of the weights plus the escapes, divided by ``NUM_LANES``. The ideal
+counts a whole cycle for each escape, and the lane absorbs most of it, so runs rich
+in escapes print figures above 100%. Raw chunks are measured in a run of their own
+(``FIGURE raw_throughput_pct``). In the eight-lane build the input port limited the
+uniform 7-bit run to 95% and the raw run to 91%, and at six lanes both reach 100%.
 
 
 Verification
 ------------
 
-The self-checking testbench drives ``wdec_top`` and is selected by ``+test=NAME``.
+The self-checking testbench drives ``wdec_top`` at the lane count of the package,
+six lanes, and is selected by ``+test=NAME``. You run one test with
+``make sim TEST=NAME SEED=N``.
 
 .. list-table::
    :header-rows: 1
@@ -606,3 +679,55 @@ to the following changes. This specification holds the changed behaviour.
      - Each lane handles its beats in arrival order, so any header accepted after the
        injection reaches each lane behind the table beat. Waiting for the lanes would need a
        return path and gains nothing.
+
+
+Changes made in the design
+--------------------------
+
+The design as built departs from the architecture in the points below. This
+specification and *WDEC interface* hold the built behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 27 28
+
+   * - Topic
+     - Architecture
+     - Built
+     - Reason
+   * - Lane count
+     - eight lanes, 40 macros, four columns, 45-bit scan buses
+     - six lanes, 30 macros, three columns, 35-bit scan buses, 12 chunk credits
+     - Six lanes bring the block nearer 222,000 cells (`Sizing`_).
+   * - Lane size
+     - 26,000 cells, 128 x 86 um
+     - about 29,000 cells synthesized and 32,300 placed, 155.52 x 103.68 um
+     - The approved flops have only an inverted output, so each register bit costs
+       a flop and an inverter. The outline now follows the synthesized area
+       (`Lane`_).
+   * - Merge arbitration
+     - work-conserving, each lane served at least once every ``NUM_LANES`` cycles
+     - output slots owned by the lanes in turn, with empty slots reused east of
+       their owner or when the owner is idle
+     - An owner with a word never loses its turn, and the unit bench of the merge
+       measured 1.0000 words a cycle at eight lanes with every lane loaded.
+   * - Word rate of a lane
+     - one word in two cycles
+     - one word in three cycles
+     - A lane's ``mw_valid`` in the cycle after a take still shows the taken word,
+       so the merge does not count it. The lane needs one word in eight cycles.
+   * - Output buffer
+     - two-entry skid buffer
+     - output register and two spare entries
+     - The merge pipeline is told to move a cycle ahead of the output's ready, so
+       the buffer keeps room for the word pushed in between.
+   * - ``apb_pready`` after reset
+     - 1 as soon as the ``pclk`` domain leaves reset
+     - 1 from the fifth rising ``pclk`` edge after ``presetn`` rises
+     - The synchronizers of ``STATUS``, ``ERROR`` and the command acknowledges then
+       hold sampled values before the first access completes.
+   * - Table load cut by ``presetn``
+     - contents of the index unspecified, the index may be marked valid
+     - the load is cancelled unless the dispatcher has accepted it, and an accepted
+       load spoils only its own index
+     - The ``clk`` side copies the index when it takes the request.
