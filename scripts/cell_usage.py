@@ -21,7 +21,7 @@ from cell_list import (  # noqa: E402
 
 SLVT_LIMIT_PCT = 35.0
 HOLD_LIMIT_PCT = 10.0
-DEFAULT_HOLD_PATTERNS = ("hold*",)
+DEFAULT_HOLD_PATTERNS = ("hold[0-9]*",)
 
 EXIT_PASS = 0
 EXIT_LIMIT = 1
@@ -342,7 +342,7 @@ def main(argv=None):
                         help="module counted as a partition and not expanded (repeatable)")
     parser.add_argument("--hold-pattern", action="append",
                         help="glob for hold-fix instance names, matched against the leaf and the "
-                             "hierarchical name (repeatable, default hold*)")
+                             "hierarchical name (repeatable, default hold[0-9]*)")
     parser.add_argument("--macro-liberty", action="append", default=[],
                         help="Liberty of a macro (default: CELL.lib in the Liberty folder)")
     parser.add_argument("--liberty-dir", default=default_liberty_dir(),

@@ -1,0 +1,152 @@
+# Project checks
+
+CHECKS := $(BUILD)/checks
+RESULTS := $(CHECKS)/results
+CHECK_THREADS := 2
+
+include tools/checks.mk
+
+# Views of the kit and the SRAM
+PLATFORM_LEFS := $(shell echo 'source flow/platform.tcl; puts "$$cell_lefs $$sram_lef"' | tclsh)
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+SRAM_MODEL := tb/models/fakeram7_128x64.sv
+
+# A level's layout file: the final one once the level is routed, the placed one before
+latest_layout = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).$(2)) $(BUILD)/$(1)/6_place.$(2))
+CHECK_LANE_NETLIST = $(call latest_layout,wdec_lane,v)
+CHECK_TOP_NETLIST = $(call latest_layout,wdec_top,v)
+CHECK_LANE_DEF = $(call latest_layout,wdec_lane,def)
+CHECK_TOP_DEF = $(call latest_layout,wdec_top,def)
+
+# Limits
+LANE_UTILIZATION_PCT := 48
+LANE_ASPECT := 1.5
+LANE_ASPECT_TOLERANCE := 0.02
+TOP_ASPECT := 2.5
+TOP_ASPECT_TOLERANCE := 0.05
+TOP_CHANNEL_UM := 12
+INSERTION_PS := 595
+SKEW_PS := 100
+LANE_IR_PCT := 1.0
+TOP_IR_PCT := 2.0
+TOTAL_IR_PCT := 3.0
+
+# Checks in the order of the summary
+CELL_CHECKS := cells-lane-synth cells-lane-place cells-lane-final cells-top-synth cells-top-place cells-top-final
+CHECK_NAMES := scan-lane scan-top reset-x flat-timing outline-lane outline-top $(CELL_CHECKS) ir-split
+
+.PHONY: checks check-scan check-outline check-cells check-flat-timing-smoke $(addprefix check-,$(CHECK_NAMES))
+
+checks:
+	rm -rf $(RESULTS) && mkdir -p $(RESULTS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1 -k $(addprefix check-,$(CHECK_NAMES)) || true
+	python3 scripts/check_summary.py $(RESULTS) $(CHECK_NAMES) --output $(CHECKS)/summary.txt
+
+check-scan: check-scan-lane check-scan-top
+check-outline: check-outline-lane check-outline-top
+check-cells: $(addprefix check-,$(CELL_CHECKS))
+
+# Cell models of all three Vt flavours
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py $@
+
+# Scan shift through every chain of a level: level, short name, netlists, chain records
+define scan_check
+check-scan-$(2): $(CELL_MODELS)
+	rm -rf $(CHECKS)/scan_$(2) $(RESULTS)/scan-$(2).txt && mkdir -p $(RESULTS)
+	python3 scripts/scan_shift.py prepare $(CHECKS)/scan_$(2) --top $(1) $$(addprefix --netlist ,$(3)) \
+	    $$(addprefix --record ,$(4)) --name scan-$(2) --result $(RESULTS)/scan-$(2).txt
+	$$(call scan_sim,$(1)_scan_tb,$(CHECKS)/scan_$(2),tb/scan/$(1)_scan_tb.sv $(3) $(CELL_MODELS) \
+	    $(SRAM_MODEL)) || true
+	python3 scripts/scan_shift.py check $(CHECKS)/scan_$(2) --name scan-$(2) --result $(RESULTS)/scan-$(2).txt \
+	    --log $(CHECKS)/scan_$(2)/sim.log
+endef
+LANE_CHAINS := wdec_lane=$(LANE)/scan_chains.txt
+TOP_CHAINS := wdec_top=$(TOP)/scan_chains.txt
+$(eval $(call scan_check,wdec_lane,lane,$$(CHECK_LANE_NETLIST),$(LANE_CHAINS)))
+$(eval $(call scan_check,wdec_top,top,$$(CHECK_TOP_NETLIST) $$(CHECK_LANE_NETLIST),$(TOP_CHAINS) $(LANE_CHAINS)))
+
+# Control outputs after reset, top with the lanes
+check-reset-x: $(CELL_MODELS)
+	rm -rf $(CHECKS)/reset_x $(RESULTS)/reset-x.txt && mkdir -p $(CHECKS)/reset_x $(RESULTS)
+	$(call netlist_sim,wdec_top_reset_tb,tb/xcheck/wdec_top_reset_tb.sv $(CHECK_TOP_NETLIST) \
+	    $(CHECK_LANE_NETLIST) $(CELL_MODELS) $(SRAM_MODEL),report=$(CHECKS)/reset_x/outputs.txt, \
+	    $(CHECKS)/reset_x/sim.log) || true
+	python3 scripts/reset_x.py $(CHECKS)/reset_x/outputs.txt --result $(RESULTS)/reset-x.txt \
+	    --log $(CHECKS)/reset_x/sim.log
+
+# Flat timing of the routed top with the routed lanes, each with its extracted parasitics by corner
+FLAT_LANE_NETLIST ?= $(LANE)/final/wdec_lane.v
+FLAT_TOP_NETLIST ?= $(TOP)/final/wdec_top.v
+FLAT_LANE_SPEF_SLOW ?= $(LANE)/final/wdec_lane_SS.spef
+FLAT_LANE_SPEF_FAST ?= $(LANE)/final/wdec_lane_FF.spef
+FLAT_TOP_SPEF_SLOW ?= $(TOP)/final/wdec_top_SS.spef
+FLAT_TOP_SPEF_FAST ?= $(TOP)/final/wdec_top_FF.spef
+flat_env = FLOW_DIR=$(CURDIR)/flow TOP_MODULE=wdec_top LANE_MODULE=wdec_lane \
+    SDC_FILE=$(CURDIR)/constraints/wdec_top_func.sdc REPORT=$(1)/report.txt
+
+check-flat-timing:
+	rm -rf $(CHECKS)/flat_timing $(RESULTS)/flat-timing.txt && mkdir -p $(CHECKS)/flat_timing $(RESULTS)
+	$(call layout_session,scripts/flat_timing.tcl,$(call flat_env,$(CHECKS)/flat_timing) \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	    TOP_SPEF_SLOW=$(FLAT_TOP_SPEF_SLOW) TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST) \
+	    LANE_SPEF_SLOW=$(FLAT_LANE_SPEF_SLOW) LANE_SPEF_FAST=$(FLAT_LANE_SPEF_FAST), \
+	    $(CHECKS)/flat_timing/session.log) || true
+	python3 scripts/flat_timing.py $(CHECKS)/flat_timing/report.txt --max-insertion $(INSERTION_PS) \
+	    --max-skew $(SKEW_PS) --result $(RESULTS)/flat-timing.txt --log $(CHECKS)/flat_timing/session.log
+
+# The same session on the placed levels, with ideal clocks and wires estimated from the placement.
+# One estimate stands for both corners.
+check-flat-timing-smoke:
+	rm -rf $(CHECKS)/flat_smoke && mkdir -p $(CHECKS)/flat_smoke
+	$(call layout_session,scripts/estimate_spef.tcl,FLOW_DIR=$(CURDIR)/flow ODB_FILE=$(LANE)/6_place.odb \
+	    BLOCK_LIBS= SPEF_FILE=$(CHECKS)/flat_smoke/wdec_lane.spef,$(CHECKS)/flat_smoke/lane_spef.log)
+	$(call layout_session,scripts/estimate_spef.tcl,FLOW_DIR=$(CURDIR)/flow ODB_FILE=$(TOP)/6_place.odb \
+	    BLOCK_LIBS=$(LANE)/views/wdec_lane_SS.lib SPEF_FILE=$(CHECKS)/flat_smoke/wdec_top.spef, \
+	    $(CHECKS)/flat_smoke/top_spef.log)
+	$(call layout_session,scripts/flat_timing.tcl,$(call flat_env,$(CHECKS)/flat_smoke) IDEAL_CLOCKS=1 \
+	    TOP_NETLIST=$(TOP)/6_place.v LANE_NETLIST=$(LANE)/6_place.v \
+	    TOP_SPEF_SLOW=$(CHECKS)/flat_smoke/wdec_top.spef TOP_SPEF_FAST=$(CHECKS)/flat_smoke/wdec_top.spef \
+	    LANE_SPEF_SLOW=$(CHECKS)/flat_smoke/wdec_lane.spef LANE_SPEF_FAST=$(CHECKS)/flat_smoke/wdec_lane.spef, \
+	    $(CHECKS)/flat_smoke/session.log) || true
+	python3 scripts/flat_timing.py $(CHECKS)/flat_smoke/report.txt --ideal-clocks --name flat-timing-smoke \
+	    --result $(CHECKS)/flat_smoke/result.txt --log $(CHECKS)/flat_smoke/session.log
+
+# Utilization, channels and outline from the latest layout of each level
+check-outline-lane:
+	rm -f $(RESULTS)/outline-lane.txt && mkdir -p $(RESULTS)
+	python3 scripts/outline_check.py $(CHECK_LANE_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    --settings flow/wdec_lane.tcl --max-utilization $(LANE_UTILIZATION_PCT) --aspect $(LANE_ASPECT) \
+	    --aspect-tolerance $(LANE_ASPECT_TOLERANCE) --name outline-lane --result $(RESULTS)/outline-lane.txt
+
+check-outline-top:
+	rm -f $(RESULTS)/outline-top.txt && mkdir -p $(RESULTS)
+	python3 scripts/outline_check.py $(CHECK_TOP_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    --lef $(LANE)/views/wdec_lane.lef --settings flow/wdec_top.tcl --max-channel $(TOP_CHANNEL_UM) \
+	    --aspect $(TOP_ASPECT) --aspect-tolerance $(TOP_ASPECT_TOLERANCE) --name outline-top \
+	    --result $(RESULTS)/outline-top.txt
+
+# Banned cells, SLVT share and hold-fix area of every netlist of the flow: level, short name, stage,
+# netlist, options
+define cell_check
+check-cells-$(2)-$(3): $(DONT_USE)
+	rm -f $(RESULTS)/cells-$(2)-$(3).txt && mkdir -p $(RESULTS) $(CHECKS)/cells
+	python3 scripts/cell_limits.py $(4) --report $(CHECKS)/cells/$(1)_$(3).rpt --name cells-$(2)-$(3) \
+	    --result $(RESULTS)/cells-$(2)-$(3).txt --dont-use $(DONT_USE) --hold-pattern '$(HOLD_PATTERN)' $(5)
+endef
+$(eval $(call cell_check,wdec_lane,lane,synth,$(LANE)/synth/wdec_lane.v,))
+$(eval $(call cell_check,wdec_lane,lane,place,$(LANE)/6_place.v,))
+$(eval $(call cell_check,wdec_lane,lane,final,$(LANE)/final/wdec_lane.v,))
+$(eval $(call cell_check,wdec_top,top,synth,$(TOP)/synth/wdec_top.v,--blackbox wdec_lane))
+$(eval $(call cell_check,wdec_top,top,place,$(TOP)/6_place.v,--blackbox wdec_lane))
+$(eval $(call cell_check,wdec_top,top,final,$(TOP)/final/wdec_top.v,--blackbox wdec_lane))
+
+# Static IR drop of each level from its sign-off report, and their sum on each rail
+SIGNOFF_LANE_REPORT ?= $(BUILD)/signoff/wdec_lane/report.json
+SIGNOFF_TOP_REPORT ?= $(BUILD)/signoff/wdec_top/report.json
+
+check-ir-split:
+	rm -f $(RESULTS)/ir-split.txt && mkdir -p $(RESULTS)
+	python3 scripts/ir_split.py --lane $(SIGNOFF_LANE_REPORT) --top $(SIGNOFF_TOP_REPORT) \
+	    --lane-limit $(LANE_IR_PCT) --top-limit $(TOP_IR_PCT) --total-limit $(TOTAL_IR_PCT) \
+	    --result $(RESULTS)/ir-split.txt
