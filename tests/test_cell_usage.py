@@ -55,7 +55,7 @@ class SmallKitUsageTest(unittest.TestCase):
         self.assertRegex(text, r"partition lane\s+2")
         self.assertRegex(text, r"SLVT\s+2\s+20\.00\s+0\.200\s+10\.81")
         self.assertRegex(text, r"banned instances\s+0\s+0\s+PASS")
-        self.assertRegex(text, r"hold-fix area \(1 instances matching hold\*\)\s+5\.41%")
+        self.assertRegex(text, r"hold-fix area \(1 instances matching hold\[0-9\]\*\)\s+5\.41%")
         self.assertRegex(text, r"SDFHx1_ASAP7_75t_R\s+RVT\s+2\s+0\.800")
 
     def test_banned_cell(self):
