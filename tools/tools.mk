@@ -7,8 +7,22 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
 # Messages that may stand in a layout run under --no-guess, each with its reason:
-# none so far.
-PNR_ALLOW ?=
+# STA-1122  The fast views of XOR2 and XNOR2 in RVT lack one arc group of the slow views, so a
+#           session with both corners passes that group by at the fast corner. Sign-off times
+#           each corner alone, with the whole arc.
+# STA-1556  The tool's own end-of-run checks name no corner in a session with two, and take the
+#           first, the slow one. The stages' reports name their corner.
+# DRT-9890  The technology LEF gives M5 density limits that the detailed router does not check.
+#           Metal density is left to the sign-off deck.
+# ANT-9700  The ASAP7 technology LEF has no antenna rules, so the antenna check and repair find
+#           nothing by construction.
+# STA-3793  Functional mode holds scan_en at 0, and so the lanes' scan_en pins. The lanes' views are
+#           written with scan_en free, so their arcs cover shift paths too, which is pessimistic.
+PNR_ALLOW ?= STA-1122 STA-1556 DRT-9890 ANT-9700 STA-3793
+
+# Messages that a synthesis of the top with the lane as a bare black box (no Liberty view yet) may
+# stand under --no-guess: the times at the lane's pins are guessed, which only steers optimization.
+SYNTH_ALLOW_BARE_BLOCKS := GUESS-236
 
 # Synthesis of one level: top module, output folder, modules kept as black boxes, their Liberty, RTL.
 # The RTL is read from a copy in the output folder, so that the equivalence check reads the same text
@@ -21,7 +35,7 @@ env FLOW_DIR=$(CURDIR)/flow SYNTH_TOP=$(1) SYNTH_OUT=$(2) \
     SYNTH_SDC=$(CURDIR)/constraints/$(1)_func.sdc SYNTH_DONT_USE=$(DONT_USE) \
     SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(addprefix $(2)/rtl/,$(notdir $(5)))" \
     SYNTH_BLACKBOX="$(3)" SYNTH_BLOCK_LIBS="$(4)" \
-    $(SYNTH_TOOL) --no-guess $(if $(3),--allow SV-003/cell-text) --run-record $(2)/synth.run.json tools/synth.tcl 2>&1 | tee $(2)/synth.log
+    $(SYNTH_TOOL) --no-guess $(if $(3),--allow SV-003/cell-text) $(foreach code,$(SYNTH_ALLOW),--allow $(code)) --run-record $(2)/synth.run.json tools/synth.tcl 2>&1 | tee $(2)/synth.log
 endef
 
 # One stage script of the layout flow: level, stage script, netlist, Liberty and LEF of hardened blocks.
