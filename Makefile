@@ -24,21 +24,42 @@ ifeq ($(LIBERTY_SS),)
 $(error flow/platform.tcl gives no Liberty files; is FLOW_HOME set?)
 endif
 
+# Platform files of the GDS merge, the technology LEF first
+MERGE_TECH := $(shell echo 'source flow/platform.tcl; puts $$layer_tech' | tclsh)
+MERGE_LEFS := $(shell echo 'source flow/platform.tcl; puts "$$tech_lef $$cell_lefs $$sram_lef"' | tclsh)
+MERGE_CELL_GDS := $(shell echo 'source flow/platform.tcl; puts $$cell_gds' | tclsh)
+MERGE_BLACK_BOXES := $(shell echo 'source flow/platform.tcl; puts $$sram_master' | tclsh)
+PYTHON_EXE ?= python3
+
 include tools/tools.mk
 
 LANE := $(BUILD)/wdec_lane
 TOP := $(BUILD)/wdec_top
-LANE_VIEWS := $(LANE)/views/wdec_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/wdec_lane_$(corner).lib)
-FLOW_COMMON := flow/common.tcl flow/platform.tcl $(DONT_USE)
+CORNERS := SS TT FF
+LANE_VIEWS := $(LANE)/views/wdec_lane.lef $(foreach corner,$(CORNERS),$(LANE)/views/wdec_lane_$(corner).lib)
+SIGNOFF_CORES ?= 4
 
-.PHONY: all synth place views equiv check-floorplan images sim ci-flow ci-equiv ci-floorplan clean \
-	lane-synth lane-place lane-views lane-equiv lane-check lane-image \
-	top-synth top-place top-equiv top-check top-image
+# Content stamps of the sources, kept with the lane. A stamp is rewritten only when its file's content
+# changes, so a stage is redone when what it reads changes, not when a file is merely saved again.
+STAMPS := $(LANE)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+FORCE:
 
-all: place views check-floorplan images
+FLOW_COMMON := $(call stamp,flow/common.tcl flow/platform.tcl) $(DONT_USE)
+
+.PHONY: all synth place route final gds views equiv check-floorplan images sim signoff ci-flow ci-equiv ci-floorplan clean \
+	lane-synth lane-place lane-route lane-gds lane-views lane-equiv lane-check lane-image lane-signoff \
+	top-synth top-place top-route top-gds top-views top-equiv top-check top-image top-signoff
+
+all: gds views check-floorplan images
 synth: lane-synth top-synth
 place: lane-place top-place
-views: lane-views
+route: lane-route top-route
+gds: lane-gds top-gds
+views: lane-views top-views
 equiv: lane-equiv top-equiv
 check-floorplan: lane-check top-check
 images: lane-image top-image
@@ -47,59 +68,107 @@ images: lane-image top-image
 $(CELLS)/dont_use.txt: scripts/cell_list.py
 	python3 scripts/cell_list.py $(CELLS)
 
-# Stages of one level: level, short name, blocks, their Liberty, their Liberty again as a
-# prerequisite, their LEF, clocks, RTL
+# GDS of a level from its final DEF: level, DEF, GDS, LEF and GDS of hardened blocks. The SRAMs have
+# no layout and stay black boxes.
+define merge_gds
+$(PYTHON_EXE) flow/merge_gds.py --tech $(MERGE_TECH) --def $(2) --top $(1) --lef $(MERGE_LEFS) $(4) \
+    --gds $(MERGE_CELL_GDS) $(5) --black-box $(MERGE_BLACK_BOXES) --out $(3) 2>&1 | tee $(BUILD)/$(1)/logs/merge_gds.log
+endef
+
+# Stages of one level: level, short name, blocks, their Liberty, stamps of their views, their LEF,
+# clocks, RTL, their GDS. A level is rebuilt when the content of a block's views changes.
 define level_rules
-$(BUILD)/$(1)/synth/$(1).v: $(8) constraints/$(1)_func.sdc tools/synth.tcl flow/platform.tcl $$(DONT_USE) $(5)
+$(BUILD)/$(1)/synth/$(1).v: $(call stamp,$(8) constraints/$(1)_func.sdc tools/synth.tcl flow/platform.tcl) $$(DONT_USE) $(5)
 	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,$(3),$(4),$(8))
 
-$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v flow/$(2)_floorplan.tcl flow/$(1).tcl constraints/$(1)_func.sdc $$(FLOW_COMMON) $(6)
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $(call stamp,flow/$(2)_floorplan.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(6)) $$(FLOW_COMMON)
 	$$(call run_stage,$(1),$(2)_floorplan.tcl,$$<,$(4),$(6))
 
-$(BUILD)/$(1)/2_scan_insert.odb: $(BUILD)/$(1)/1_floorplan.odb flow/scan_insert.tcl
+$(BUILD)/$(1)/2_scan_insert.odb: $(BUILD)/$(1)/1_floorplan.odb $(call stamp,flow/scan_insert.tcl)
 	$$(call run_stage,$(1),scan_insert.tcl,,$(4))
 
-$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_scan_insert.odb flow/$(2)_pdn.tcl
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_scan_insert.odb $(call stamp,flow/$(2)_pdn.tcl)
 	$$(call run_stage,$(1),$(2)_pdn.tcl,,$(4))
 
-$(BUILD)/$(1)/4_gplace.odb: $(BUILD)/$(1)/3_pdn.odb flow/global_place.tcl
+$(BUILD)/$(1)/4_gplace.odb: $(BUILD)/$(1)/3_pdn.odb $(call stamp,flow/global_place.tcl)
 	$$(call run_stage,$(1),global_place.tcl,,$(4))
 
-$(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_gplace.odb flow/scan_stitch.tcl
+$(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_gplace.odb $(call stamp,flow/scan_stitch.tcl)
 	$$(call run_stage,$(1),scan_stitch.tcl,,$(4))
 
-$(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb flow/place.tcl
+$(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb $(call stamp,flow/place.tcl)
 	$$(call run_stage,$(1),place.tcl,,$(4))
 
-$(BUILD)/$(1)/reports/floorplan.json: $(BUILD)/$(1)/6_place.odb flow/report_floorplan.tcl
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb $(call stamp,flow/clock_tree.tcl) $(5)
+	$$(call run_stage,$(1),clock_tree.tcl,,$(4))
+
+$(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/7_cts.odb $(call stamp,flow/route.tcl)
+	$$(call run_stage,$(1),route.tcl,,$(4))
+
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/8_route.odb $(call stamp,flow/finish.tcl)
+	$$(call run_stage,$(1),finish.tcl,,$(4))
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/merge_gds.py) $(9)
+	$$(call merge_gds,$(1),$$<,$$@,$(6),$(9))
+
+$(BUILD)/$(1)/reports/floorplan.json: $(BUILD)/$(1)/6_place.odb $(call stamp,flow/report_floorplan.tcl)
 	$$(call run_session,$(1),report_floorplan.tcl,report_floorplan,$(4))
 
-$(BUILD)/$(1)/images/$(1).png: $(BUILD)/$(1)/6_place.odb flow/image.tcl
+$(BUILD)/$(1)/images/$(1).png: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/image.tcl)
 	mkdir -p $$(@D)
 	env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) BLOCK_LEFS="$(6)" QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/image.tcl 2>&1 | tee $(BUILD)/$(1)/logs/image.log
 	test -s $$@
 
+# Hand-off views: LEF and one Liberty view a corner, each from a session of its own on the final
+# layout, and copies of the GDS, netlist, parasitics and constraints
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/write_views.tcl)
+	mkdir -p $$(@D)
+	$$(call run_session,$(1),write_views.tcl,views_lef,$(4),VIEW=lef)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/write_views.tcl constraints/$(1)_func.sdc) $(5)
+	mkdir -p $$(@D)
+	$$(call run_session,$(1),write_views.tcl,views_$$*,$(4),VIEW=$$*)
+$(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/final/$(1).def
+	mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final/$(1)_$$*.spef $$@
+$(BUILD)/$(1)/views/$(1)_%.sdc: constraints/$(1)_%.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final/$(1).def
+	mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final/$(1).v $$@
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
 $(2)-synth: $(BUILD)/$(1)/synth/$(1).v
 $(2)-place: $(BUILD)/$(1)/6_place.odb
+$(2)-route: $(BUILD)/$(1)/final/$(1).def
+$(2)-gds: $(BUILD)/$(1)/final/$(1).gds
+$(2)-views: $(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
+	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef) \
+	$(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
 $(2)-image: $(BUILD)/$(1)/images/$(1).png
 $(2)-check: $(BUILD)/$(1)/reports/floorplan.json
 	python3 scripts/check_floorplan.py $$< flow/$(1).tcl signoff/$(1).limits.toml
 $(2)-equiv: $(BUILD)/$(1)/6_place.odb
 	$$(call check_equivalence,$(1),$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/6_place.v,$(BUILD)/$(1)/synth,$(3),$(7),$(8))
+$(2)-signoff: $(BUILD)/$(1)/final/$(1).gds $(2)-views
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1) 2>&1 | tee $(BUILD)/signoff/$(1).log
 endef
 
 $(eval $(call level_rules,wdec_lane,lane,,,,,clk,$(LANE_RTL)))
-$(eval $(call level_rules,wdec_top,top,wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(LANE)/views/wdec_lane_SS.lib,$(LANE)/views/wdec_lane.lef,clk pclk,$(TOP_RTL)))
+$(eval $(call level_rules,wdec_top,top,wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,clk pclk,$(TOP_RTL),$(LANE)/final/wdec_lane.gds))
 
-# Lane abstract: LEF and one Liberty view a corner, each from a session of its own
-lane-views: $(LANE_VIEWS)
-$(LANE)/views/wdec_lane.lef: $(LANE)/6_place.odb flow/write_views.tcl
-	mkdir -p $(@D)
-	$(call run_session,wdec_lane,write_views.tcl,views_lef,,VIEW=lef)
-$(LANE)/views/wdec_lane_%.lib: $(LANE)/6_place.odb flow/write_views.tcl constraints/wdec_lane_func.sdc
-	mkdir -p $(@D)
-	$(call run_session,wdec_lane,write_views.tcl,views_$*,,VIEW=$*)
+# Sign-off of every level from the sources: the lane first, then the top on the lane's views, and
+# then the project's own checks where their make include is present
+signoff:
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	$(MAKE) lane-signoff || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(if $(wildcard checks.mk),$(MAKE) checks || status=1;) \
+	exit $$status
 
 # Testbench on the RTL, one test at a time
 TEST ?= workload
@@ -118,4 +187,10 @@ ci-floorplan: lane-check
 	python3 scripts/test_check_floorplan.py
 
 clean:
-	rm -rf $(LANE) $(TOP)
+	rm -rf $(LANE) $(TOP) $(STAMPS)
+
+# Checks of the project's own scripts, where their make include is present
+-include checks.mk
+
+# Continuous integration targets
+include ci.mk

@@ -5,14 +5,50 @@ set level $::env(LEVEL)
 set build $::env(LEVEL_DIR)
 source $::env(FLOW_DIR)/$level.tcl
 
-# Read the slow corner, where placement and repair are timed
+# Corners of a stage. Placement is timed at the slow corner alone, and the stages from the clock
+# tree on at the slow and the fast corner together, so that hold is repaired where it is tightest.
+set timing_corners {SS}
+
+# A hardened block's view of another corner, named as the views stage writes them
+proc block_view {lib corner} {
+    return [regsub {_SS\.lib$} $lib "_$corner.lib"]
+}
+
+# The SRAM has one typical view for every corner, and a library name may be read only once, so each
+# corner reads a copy under a name of its own
+proc sram_view {corner} {
+    set source [open $::sram_lib]
+    set text [read $source]
+    close $source
+    set copy $::build/views_in/[file rootname [file tail $::sram_lib]]_$corner.lib
+    file mkdir [file dirname $copy]
+    set file [open $copy w]
+    puts -nonewline $file [regsub {library\s*\(\s*([A-Za-z0-9_]+)\s*\)} $text "library (\\1_$corner)"]
+    close $file
+    return $copy
+}
+
+# Read the Liberty of the stage's corners
 proc read_timing_libraries {} {
-    foreach lib [corner_libs SS] {
-        read_liberty $lib
+    if {[llength $::timing_corners] == 1} {
+        foreach lib [corner_libs SS] {
+            read_liberty $lib
+        }
+        read_liberty $::sram_lib
+        foreach lib $::env(BLOCK_LIBS) {
+            read_liberty $lib
+        }
+        return
     }
-    read_liberty $::sram_lib
-    foreach lib $::env(BLOCK_LIBS) {
-        read_liberty $lib
+    define_corners {*}$::timing_corners
+    foreach corner $::timing_corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner [sram_view $corner]
+        foreach lib $::env(BLOCK_LIBS) {
+            read_liberty -corner $corner [block_view $lib $corner]
+        }
     }
 }
 
@@ -54,10 +90,14 @@ proc save_stage {stage} {
     write_db $::build/$stage.odb
     write_def $::build/$stage.def
 
-    # Hand over to the tool's own end-of-run checks, where the make include names a hook
+    run_checks $stage
+}
+
+# Hand over to the tool's own end-of-run checks, where the make include names a hook
+proc run_checks {stage} {
     set ::stage $stage
     if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
-        source $::env(STAGE_HOOK)
+        uplevel #0 source $::env(STAGE_HOOK)
     }
 }
 

@@ -8,8 +8,10 @@ file mkdir $reports
 # Bound the fanout, so that scan_en and the other wide nets get buffer trees
 set_max_fanout $max_fanout [current_design]
 
-# Place for timing and routes, then repair slews, loads and fanout
+# Place for timing and routes, buffer every port so that none meets logic directly, then repair
+# slews, loads and fanout
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

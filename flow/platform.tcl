@@ -12,6 +12,7 @@ set cell_lefs [list \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
 set rc_file $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 set site asap7sc7p5t
 
 # SRAM macro
@@ -34,4 +35,15 @@ proc corner_libs {corner} {
 
 # Physical-only cells
 set tap_cell TAPCELL_ASAP7_75t_L
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Fill of each threshold flavour, since a gap must be filled in the implant of its neighbours
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Cell layouts and the layer map of the GDS
+set cell_gds [list \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layer_tech $platform_dir/KLayout/asap7.lyt

@@ -72,6 +72,25 @@ check_macros [dict values $block_rows]
 set spine_bottom [expr {$core_margin + $lane_height}]
 set spine_top [expr {$core_margin + $lane_height + $spine_height}]
 
+# Hold the clk reset synchronizer in a fence at the south-west corner, where rst_n enters. Left free,
+# placement pulls it towards the spine and the asynchronous reset then crosses the die to reach it.
+set fence [odb::dbRegion_create $block reset_synchronizer]
+$fence setRegionType EXCLUSIVE
+set fence_low [expr {round($core_margin * $dbu)}]
+set fence_high [expr {round(($core_margin + $reset_fence_size) * $dbu)}]
+odb::dbBox_create $fence $fence_low $fence_low $fence_high $fence_high
+set group [odb::dbGroup_create $fence reset_synchronizer]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match "$reset_synchronizer.*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {$members != 2} {
+    error "found $members flip-flops of $reset_synchronizer, expected 2"
+}
+
 # Keep the channels between lanes free of rows, and add taps
 tapcell -distance $tap_distance \
     -tapcell_master $tap_cell \
@@ -89,8 +108,9 @@ set corner_range [format "0-%.3f" $corner_distance]
 set_io_pin_constraint -pin_names [get_ports $corner_pins] -region bottom:$corner_range
 
 # APB at the centre of the south edge, the test ports on either side of it
-set centre_low [expr {$die_width * (1 - $centre_span) / 2}]
-set centre_high [expr {$die_width * (1 + $centre_span) / 2}]
+# Pins snap to tracks up to a pitch past the ends of a region, so the region stops a micron short.
+set centre_low [expr {$die_width * (1 - $centre_span) / 2 + 1}]
+set centre_high [expr {$die_width * (1 + $centre_span) / 2 - 1}]
 set_io_pin_constraint -pin_names [get_ports $centre_pins] -region bottom:[format "%.3f-%.3f" $centre_low $centre_high]
 set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:[format "%.3f-%.3f" [expr {$corner_distance + 5}] [expr {$die_width - 5}]]
 

@@ -41,6 +41,30 @@ set clock_layers M4-M6
 set place_density 0.62
 set max_fanout 24
 
+# Clock tree
+# The tree is estimated with the RC of M6 and M5 (horizontal, vertical), where it is routed, because
+# the platform's clock wire value has more than twice their resistance. Skew is held to 30 ps of the
+# 40 ps that the lane is given, leaving 10 ps for routing.
+set clock_rc_layers {M6 M5}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_trunk_port clk
+set clock_trunk_layers ""
+set clock_trunk_levels 0
+set sram_clock_buffer BUFx4f_ASAP7_75t_L
+
+# Timing repair after the tree
+# Flat timing of the top sees hold inside a lane up to 6 ps worse than the lane alone.
+set hold_margin 6
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# Routing
+# The router may reach cell pins on M1, under the signal layers of the global routes.
+set route_adjustments {M2-M6 0.25}
+set route_bottom_layer M1
+set route_iterations 64
+
 # Scan
 set scan_chains {clk {0 1 2 3 4}}
 set scan_max_length 2500

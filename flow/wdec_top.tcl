@@ -10,6 +10,10 @@ set spine_height 47.52
 set edge_margin 8.64
 set aspect_ratio 2.5
 
+# The clk reset synchronizer stands in a fence of this size at the south-west corner of the core
+set reset_synchronizer u_control.u_clk_reset
+set reset_fence_size 8.64
+
 # Steps of the outline, as for the lane
 set core_margin 2.16
 set die_step_x 1.728
@@ -50,6 +54,31 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.50
 set max_fanout 24
+
+# Clock tree
+# The trunk runs from the south-west corner north on M7 and east along the spine on M6, under a rule
+# of double width and spacing, and the tree is estimated with the RC of those two layers. The trunk
+# is the chain of buffers from the port and the branches into the columns.
+set clock_rc_layers {M6 M7}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set clock_trunk_port clk
+set clock_trunk_layers M6-M7
+set clock_trunk_levels 1
+set sram_clock_buffer ""
+
+# Timing repair after the tree
+set hold_margin 0
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# Routing
+# The spine carries its buses on the horizontal layers, where a quarter held back left about 200
+# edges of the spine one or two tracks over, and 15% still left 74. The detailed router cleared the
+# first case, so those layers keep 10% back.
+set route_adjustments {M2-M7 0.25 M2 0.10 M4 0.10 M6 0.10}
+set route_bottom_layer M1
+set route_iterations 64
 
 # Scan: four chains of clk flip-flops and one of pclk flip-flops, after the lanes' chains
 set scan_chains {clk {0 1 2 3} pclk {4}}

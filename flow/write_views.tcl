@@ -5,7 +5,7 @@ set level $::env(LEVEL)
 set build $::env(LEVEL_DIR)
 set view $::env(VIEW)
 file mkdir $build/views
-read_db $build/6_place.odb
+read_db $build/final/$level.odb
 
 # Write the LEF, with every used layer closed over the die, or one corner's timing model
 if {$view eq "lef"} {
@@ -16,11 +16,15 @@ if {$view eq "lef"} {
         read_liberty $lib
     }
     read_liberty $sram_lib
+    foreach lib $::env(BLOCK_LIBS) {
+        read_liberty [regsub {_SS\.lib$} $lib "_$view.lib"]
+    }
 
     # Read the constraints without their drivers, which would count the clock port's driver into every
-    # arc. scan_en stays free, so that the view has its arcs.
+    # arc, and with the tree built. scan_en stays free, so that the view has its arcs.
     set source [open $::env(SDC_FILE)]
-    set copy [open $build/views/${level}_views.sdc w]
+    file mkdir $build/views_in
+    set copy [open $build/views_in/${level}_views_$view.sdc w]
     foreach line [split [read $source] "\n"] {
         if {![string match set_driving_cell* [string trim $line]]} {
             puts $copy $line
@@ -28,12 +32,13 @@ if {$view eq "lef"} {
     }
     close $source
     close $copy
-    read_sdc $build/views/${level}_views.sdc
+    set ::clock_tree_built 1
+    read_sdc $build/views_in/${level}_views_$view.sdc
+    set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports scan_en]
     set_max_delay 10000 -from [get_ports scan_en]
-    source $rc_file
 
-    # Write the timing model on placement estimates
-    estimate_parasitics -placement
+    # Write the timing model on the extracted wires of the final layout
+    read_spef $build/final/${level}_$view.spef
     write_timing_model -library_name ${level}_$view $build/views/${level}_$view.lib
 }

@@ -11,3 +11,10 @@ top-place-5,wdec_top,placement,-180.9,-114901.2,27.8,-,-,6034,43776,-,runs/place
 top-place-6,wdec_top,placement,-51.9,-83.5,27.2,-,-,-,-,-,runs/place-2.rst
 lane-place-3,wdec_lane,placement,0.0,0.0,-9.2,-,-,5617,34065,44.3,runs/place-2.rst
 top-place-7,wdec_top,placement,0.0,0.0,28.4,-,-,6264,43081,17.0,runs/place-2.rst
+lane-place-4,wdec_lane,placement,0.0,0.0,-9.2,-,-,5677,33633,44.7,runs/lane-route-1.rst
+top-place-8,wdec_top,placement,0.0,0.0,21.0,-,-,-,38273,-,runs/top-place-8.rst
+lane-route-1,wdec_lane,final,0.0,0.0,6.0,0,0,5939,36490,46.8,runs/lane-route-1.rst
+lane-route-2,wdec_lane,final,0.0,0.0,7.1,0,0,5958,36780,46.9,runs/lane-route-1.rst
+top-route-1,wdec_top,detailed route,0.0,0.0,6.9,213,0,-,-,-,runs/top-route-1.rst
+top-route-2,wdec_top,global route,-,-,-,74,-,-,-,-,runs/top-route-1.rst
+top-route-3,wdec_top,final,0.0,0.0,3.3,2,0,5492,-,-,runs/top-route-1.rst

@@ -1,0 +1,30 @@
+# Continuous integration
+
+.PHONY: ci ci-unit ci-bench ci-early ci-top-synth
+
+ci: ci-unit ci-bench ci-flow ci-equiv ci-floorplan ci-early
+
+# Unit tests of the model and the scripts
+ci-unit:
+	python3 -m unittest discover -s tests -v
+	python3 scripts/test_check_floorplan.py
+
+# Testbench, design description and locked limits at both levels, mutants at the top
+ci-bench:
+	signoff run signoff/wdec_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j $(THREADS)
+	signoff run signoff/wdec_lane.toml --only lock,design,bench --out build/signoff/ci_lane -j $(THREADS)
+
+# Constraints and taps of the placed lane, and constraints of the top's netlist. The top is
+# synthesized here with the lane as a bare black box, so that this check needs no routed lane.
+CI_TOP_SYNTH := $(BUILD)/ci/wdec_top/synth
+
+$(CI_TOP_SYNTH)/wdec_top.v: $(call stamp,$(TOP_RTL) constraints/wdec_top_func.sdc tools/synth.tcl flow/platform.tcl) $(DONT_USE)
+	$(call synthesize,wdec_top,$(CI_TOP_SYNTH),wdec_lane,,$(TOP_RTL))
+
+$(CI_TOP_SYNTH)/wdec_top.v: SYNTH_ALLOW = $(SYNTH_ALLOW_BARE_BLOCKS)
+
+ci-top-synth: $(CI_TOP_SYNTH)/wdec_top.v
+
+ci-early: ci-flow ci-top-synth
+	signoff run signoff/wdec_lane.toml --early build/wdec_lane/6_place.def --out build/signoff/ci_lane_early -j $(THREADS)
+	signoff run signoff/wdec_top.toml --early $(CI_TOP_SYNTH)/wdec_top.v --out build/signoff/ci_top_early -j $(THREADS)

@@ -1,0 +1,64 @@
+# Routing
+
+source $::env(FLOW_DIR)/common.tcl
+set timing_corners {SS FF}
+set ::clock_tree_built 1
+load_stage 7_cts
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layers $clock_rc_layers
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# Route globally, with some of each layer held back for the detailed router
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair setup and hold on the global routes, and route the changed nets again
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# Time the global routes at each corner
+estimate_parasitics -global_routing
+foreach corner $timing_corners {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -digits 1 > $reports/grt_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > $reports/grt_hold_$corner.rpt
+    report_checks -corner $corner -path_delay max -format slack_only -digits 1 > $reports/grt_summary_$corner.rpt
+    report_checks -corner $corner -path_delay min -format slack_only -digits 1 >> $reports/grt_summary_$corner.rpt
+}
+report_tns -digits 1 > $reports/grt_summary.rpt
+report_wns -digits 1 >> $reports/grt_summary.rpt
+
+# Route in detail
+detailed_route -output_drc $reports/route_drc.rpt \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -droute_end_iter $route_iterations \
+    -verbose 1
+
+# Repair antennas, and route again where diodes went in
+if {[repair_antennas]} {
+    detailed_route -output_drc $reports/route_drc.rpt \
+        -bottom_routing_layer $route_bottom_layer \
+        -top_routing_layer [lindex [split $signal_layers -] 1] \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+}
+check_antennas -report_file $reports/antennas.rpt
+
+# Repair setup and hold once more on the extracted wires, and route the changed nets again. Hold on
+# the stream inputs moved by 20 ps from the global routes to extraction.
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
+
+# Fill every gap in the rows, and connect the new cells' supplies
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 8_route
