@@ -115,6 +115,7 @@ package wdec_tb_env;
 
     code_table table_loaded [16];
     bit [15:0] table_valid_model = '0;
+    bit [15:0] table_valid_unknown = '0;
 
     function new(virtual wdec_tb_if bus_handle);
       bus = bus_handle;
@@ -467,6 +468,7 @@ package wdec_tb_env;
       words_out = 0;
       expected_errors = '0;
       table_valid_model = '0;
+      table_valid_unknown = '0;
     endtask
 
     task automatic clk_reset_release();
@@ -491,7 +493,7 @@ package wdec_tb_env;
       bus.apb_penable = 1'b0;
       bus.apb_pwrite = write;
       bus.apb_paddr = address;
-      bus.apb_pwdata = write ? data : 32'(random_word());
+      bus.apb_pwdata = write ? data : data | 32'(random_word());
       bus.apb_pstrb = write ? strobe : 4'b0000;
       bus.apb_pprot = 3'(random_below(8));
       @(posedge bus.pclk);
@@ -570,6 +572,16 @@ package wdec_tb_env;
       end
     endtask
 
+    // A read of a write-only register completes without PSLVERR, and its data is not specified.
+    task automatic reg_read_write_only(input logic [11:0] address, input string what);
+      logic [31:0] data;
+      logic error;
+      apb_access(1'b0, address, '1, '0, data, error);
+      if (error !== 1'b0) begin
+        fail($sformatf("%s: read of write-only register %03h got PSLVERR %b", what, address, error));
+      end
+    endtask
+
     task automatic wait_status_clear(input int status_bit, input string what);
       logic [31:0] status;
       for (int polls = 0; polls < 200; polls++) begin
@@ -604,12 +616,13 @@ package wdec_tb_env;
       wait_status_clear(STATUS_LOAD_BUSY, $sformatf("load of table %0d", index));
       table_loaded[index] = table_image;
       table_valid_model[index] = 1'b1;
+      table_valid_unknown[index] = 1'b0;
     endtask
 
     task automatic check_snapshot(string what);
       reg_write(REG_SNAPSHOT, 32'h1);
       wait_status_clear(STATUS_SNAPSHOT_BUSY, what);
-      reg_expect(REG_TABLE_VALID, 32'(table_valid_model), 32'hFFFF, {what, ": TABLE_VALID"});
+      reg_expect(REG_TABLE_VALID, 32'(table_valid_model), 32'(~table_valid_unknown), {what, ": TABLE_VALID"});
       reg_expect(REG_CHUNKS_DONE, 32'(chunks_done), '1, {what, ": CHUNKS_DONE"});
       reg_expect(REG_CHUNKS_DROPPED, 32'(chunks_dropped), '1, {what, ": CHUNKS_DROPPED"});
       reg_expect(REG_WORDS_OUT, 32'(words_out), '1, {what, ": WORDS_OUT"});
@@ -768,6 +781,7 @@ package wdec_tb_env;
       real ideal;
       real spent;
       real percent;
+      real port_demand;
       measuring = 1'b0;
       first = LANES * WORDS - 1;
       final_word = measured_cycle.size() - 1 - LANES * WORDS;
@@ -787,6 +801,15 @@ package wdec_tb_env;
                      100.0 * (input_transfers[final_word] - input_transfers[first]) / spent,
                      100.0 * (input_stalls[final_word] - input_stalls[first]) / spent));
       $display("FIGURE %s %0.2f", figure, percent);
+
+      // The target is 99.5% of four weights per lane per cycle, with at most one idle cycle at a chunk
+      // switch. It is checked where the chunks need under 90% of the input port at that rate, because the
+      // source and the port limit the others (raw and 7-bit chunks at eight lanes).
+      port_demand = 100.0 * (input_transfers[final_word] - input_transfers[first]) / ideal;
+      if (percent < 99.5 && port_demand < 90.0) begin
+        fail($sformatf("%s: throughput %0.2f%% is under 99.5%% while the chunks needed %0.1f%% of the input port",
+                       figure, percent, port_demand));
+      end
       if (figure == "throughput_pct") begin
         $display("FIGURE steady_start_ns %0d", longint'(real'(measured_cycle[first]) * period_ns));
         $display("FIGURE steady_end_ns %0d", longint'(real'(measured_cycle[final_word]) * period_ns));
@@ -872,6 +895,77 @@ package wdec_tb_env;
       check_snapshot("uniform");
     endtask
 
+    // A table whose escape symbol has codes of 4, 5 and 8 bits, so that two codewords span up to 32 bits
+    function automatic code_table split_escape_table();
+      code_table split;
+      logic [BEAT_BITS-1:0] image;
+      int limit [9] = '{0, 128, 192, 192, 208, 216, 216, 216, 256};
+      int offset [9] = '{0, 1, 0, 0, 244, 230, 0, 0, 0};
+      image = random_beat();
+      for (int l = 1; l <= MAX_CODE_BITS; l++) begin
+        image[LIMIT_LSB + LIMIT_BITS * (l - 1) +: LIMIT_BITS] = limit[l];
+        image[OFFSET_LSB + 8 * (l - 1) +: 8] = offset[l];
+      end
+      image[ESC_SYMBOL_LSB +: 5] = 0;
+      image[ESC_ENABLE_BIT] = 1'b1;
+      split = new();
+      split.from_image(image);
+      return split;
+    endfunction
+
+    // Draw codewords of that table directly and take the weights from the specification's decode
+    function automatic chunk split_escape_chunk(int table_index, int base);
+      chunk c;
+      bit stream [STREAM_BITS];
+      int position;
+      do begin
+        c = new(next_chunk_id++);
+        c.mode = MODE_HUFFMAN;
+        c.table_index = table_index;
+        c.base = base & 16'hFFFF;
+        foreach (stream[i]) begin
+          stream[i] = 0;
+        end
+        position = 0;
+        for (int w = 0; w < WEIGHTS; w++) begin
+          int pick;
+          int code;
+          int code_bits;
+          pick = random_below(100);
+          code_bits = pick < 30 ? 1 : pick < 45 ? 2 : pick < 60 ? 4 : pick < 75 ? 5 : 8;
+          case (code_bits)
+            1: code = 0;
+            2: code = 2;
+            4: code = 12;
+            5: code = 26;
+            default: code = pick < 88 ? 224 : 216 + random_below(40);
+          endcase
+          for (int b = 0; b < code_bits; b++) begin
+            stream[position + b] = code[code_bits - 1 - b];
+          end
+          position += code_bits;
+          if (code_bits == 4 || code_bits == 5 || code == 224) begin
+            for (int b = 0; b < 8; b++) begin
+              stream[position + b] = random_below(2) == 1;
+            end
+            position += 8;
+          end
+          c.weight[w] = {random_below(2) == 1, 8'h00, 7'(random_below(128))};
+        end
+      end while (position > MAX_LENGTH || position < MIN_HUFFMAN_LENGTH);
+      c.length = position;
+      c.exponent_beats = (position + BEAT_BITS - 1) / BEAT_BITS;
+      for (int i = position; i < c.exponent_beats * BEAT_BITS; i++) begin
+        stream[i] = random_below(2) == 1;
+      end
+      c.assemble(stream);
+      if (c.decode(table_loaded[table_index])) begin
+        $fatal(1, "bench: %s does not end at its LENGTH", c.name());
+      end
+      self_check(c);
+      return c;
+    endfunction
+
     task automatic run_escapes();
       exponent_mix mix;
       code_table table_image;
@@ -915,6 +1009,23 @@ package wdec_tb_env;
       wait_drained(total * 500, "escapes");
       measure_report("escapes_throughput_pct");
       $display("FIGURE escapes_per_chunk %0d", escape_total / total);
+
+      // hold words with a full spill while the output stalls
+      note("escapes: the same chunks with the output at 25%");
+      sink_percent = 25;
+      for (int i = 0; i < 2 * LANES; i++) begin
+        feed.push_back(make_chunk(mix, 0, 16'h3000 + WORDS * i));
+      end
+      wait_drained(total * 1000, "escapes with a stalling output");
+      sink_percent = 100;
+
+      // escape codes of three lengths
+      note("escapes: a table whose escape symbol has codes of 4, 5 and 8 bits");
+      load_table(1, split_escape_table());
+      for (int i = 0; i < 2 * LANES; i++) begin
+        feed.push_back(split_escape_chunk(1, 16'h6000 + WORDS * i));
+      end
+      wait_drained(6000, "escape codes of three lengths");
       check_snapshot("escapes");
     endtask
 
@@ -993,6 +1104,75 @@ package wdec_tb_env;
       wait_drained(made.size() * 500, "sizes");
       measure_report("sizes_throughput_pct");
       check_snapshot("sizes");
+    endtask
+
+    // Send pairs of an open chunk, paused after its first beats, and a complete chunk over its rows, and
+    // check that no covering chunk leaves a word while its open chunk waits. Holders in every slot 0 send
+    // the pairs to slot 1, and a spacer moves them one lane on.
+    task automatic overlap_round(exponent_mix mix, bit use_holders, bit use_spacer, int base);
+      chunk holders [$];
+      chunk opened [$];
+      chunk covering [$];
+      chunk c;
+      string where;
+      where = "";
+      if (use_holders) begin
+        where = ", behind a held chunk in every slot 0";
+      end
+      if (use_spacer) begin
+        where = {where, ", one lane on"};
+      end
+      note($sformatf("order: %0d open chunks each covered by a later one%s", LANES / 2, where));
+      if (use_holders) begin
+        sink_stop = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          holders.push_back(make_chunk(mix, 0, base));
+          base += WORDS;
+          feed.push_back(holders[lane]);
+        end
+        foreach (holders[i]) begin
+          wait_header(holders[i]);
+        end
+      end
+      if (use_spacer) begin
+        c = make_chunk(mix, 0, base);
+        c.label = "spacer";
+        base += WORDS;
+        feed.push_back(c);
+        wait_header(c);
+      end
+      for (int i = 0; i < LANES / 2; i++) begin
+        c = make_chunk(mix, 0, base);
+        c.label = "open";
+        c.pause_after = 2;
+        send((2 * i) % TIDS, c);
+        opened.push_back(c);
+        wait (tid_paused[c.tid]);
+        c = make_chunk(mix, 0, base + WORDS / 2);
+        c.label = "covering";
+        send((2 * i + 1) % TIDS, c);
+        covering.push_back(c);
+        base += 2 * WORDS;
+      end
+
+      // give the covering chunks time to decode and offer their words
+      sink_stop = 1'b0;
+      foreach (covering[i]) begin
+        wait_sent(covering[i]);
+      end
+      clk_cycles(700);
+      foreach (covering[i]) begin
+        if (covering[i].waits_on.size() != 1 || covering[i].waits_on[0] != opened[i]) begin
+          fail($sformatf("%s was not recorded as waiting on %s", covering[i].name(), opened[i].name()));
+        end
+        if (covering[i].next_word != 0) begin
+          fail($sformatf("%s left words while %s was open", covering[i].name(), opened[i].name()));
+        end
+      end
+      foreach (opened[i]) begin
+        tid_paused[opened[i].tid] = 1'b0;
+      end
+      wait_drained(8000, "open chunks and their covering chunks");
     endtask
 
     task automatic run_order();
@@ -1097,6 +1277,12 @@ package wdec_tb_env;
       sink_stop = 1'b0;
       wait_drained(8000, "overlap in one lane");
 
+      // an open chunk in every slot
+      overlap_round(mix, 1'b0, 1'b0, 16'h2000);
+      overlap_round(mix, 1'b0, 1'b1, 16'h2400);
+      overlap_round(mix, 1'b1, 1'b0, 16'h2800);
+      overlap_round(mix, 1'b1, 1'b1, 16'h2C00);
+
       // overlap across columns with a trickling output
       note($sformatf("order: %0d chunks, each of the second half over the last row of one two lanes before it", 2 * LANES));
       sink_stop = 1'b1;
@@ -1194,6 +1380,22 @@ package wdec_tb_env;
       tid_paused[0] = 1'b0;
       wait_drained(4000, "reload in use");
       check_snapshot("reload in use");
+
+      // Load a table while every lane holds a chunk in both slots, its slot 1 chunk the newer
+      note("tables: load of table 9 while both slots of every lane hold a chunk");
+      sink_stop = 1'b1;
+      for (int i = 0; i < 2 * LANES; i++) begin
+        feed.push_back(make_chunk(mix[i % 4], i % 4, 16'h5400 + WORDS * i));
+      end
+      while (!source_idle()) begin
+        @(posedge bus.clk);
+      end
+      clk_cycles(200);
+      load_table(9, table_image[0]);
+      clk_cycles(50);
+      sink_stop = 1'b0;
+      wait_drained(8000, "load behind full lanes");
+      check_snapshot("load behind full lanes");
 
       // reset clk while a load waits to cross
       note("tables: clk reset asserted while TABLE_LOAD of table 5 is written");
@@ -1403,6 +1605,105 @@ package wdec_tb_env;
       return c;
     endfunction
 
+    // Drop a chunk on the raw beats at its end, which reach the lane back to back and fill its beat buffers
+    function automatic chunk tail_dropped(exponent_mix mix, bit late, int back, int base);
+      chunk c;
+      int final_beat;
+      c = make_chunk(mix, 0, base);
+      final_beat = c.beat.size() - 1;
+      if (late) begin
+        c.label = "TLAST one beat late";
+        c.last[final_beat] = 1'b0;
+        c.beat.push_back(random_beat());
+        c.last.push_back(1'b1);
+      end else begin
+        c.label = $sformatf("TLAST %0d beats early", back);
+        c.beat = c.beat[0:final_beat - back];
+        c.last = c.last[0:final_beat - back];
+        c.last[final_beat - back] = 1'b1;
+      end
+      c.predict(table_valid_model);
+      if (c.error_bit != (late ? ERR_LATE_TLAST : ERR_EARLY_TLAST)) begin
+        $fatal(1, "bench: %s reads as error bit %0d", c.name(), c.error_bit);
+      end
+      return c;
+    endfunction
+
+    // Hold chunks in every slot but the two of one lane, then send that lane two headers back to back.
+    // The first chunk of each round ends with TLAST on beat 1 and frees its slot again, so the open lane
+    // is the one after the lane of the last call.
+    task automatic one_lane_open(exponent_mix mix, bit drop_second, inout int row);
+      chunk c;
+      chunk pair [$];
+      chunk dropped [$];
+      int next [2];
+      sink_stop = 1'b1;
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < LANES; i++) begin
+          c = make_chunk(mix, 0, row);
+          row += WORDS;
+          if (i == 0) begin
+            c.label = "dropped on beat 1";
+            c.beat = c.beat[0:1];
+            c.last = c.last[0:1];
+            c.last[1] = 1'b1;
+            c.predict(table_valid_model);
+            dropped.push_back(c);
+          end
+          send((LANES * round + i) % TIDS, c);
+          wait_header(c);
+        end
+      end
+      foreach (dropped[i]) begin
+        while (!dropped[i].complete) begin
+          @(posedge bus.clk);
+        end
+      end
+      while (!source_idle()) begin
+        @(posedge bus.clk);
+      end
+
+      // Send the second header three cycles after the first, and two of its beats at once. It then
+      // waits in the lane's first beat buffer for the first header's table copy, with its beats behind it.
+      // A second chunk with TLAST on beat 3 puts its ABORT in the last free beat buffer.
+      for (int i = 0; i < 2; i++) begin
+        pair.push_back(make_chunk(mix, 0, row));
+        row += WORDS;
+        pair[i].label = "back to back";
+        pair[i].tid = i;
+      end
+      if (drop_second) begin
+        pair[1].label = "dropped on beat 3 behind a header";
+        pair[1].beat = pair[1].beat[0:3];
+        pair[1].last = pair[1].last[0:3];
+        pair[1].last[3] = 1'b1;
+        pair[1].predict(table_valid_model);
+      end
+      ordered_chunk.push_back(pair[0]);
+      ordered_position.push_back(0);
+      wait_header(pair[0]);
+      clk_cycles(3);
+      for (int i = 0; i < (drop_second ? 4 : 3); i++) begin
+        ordered_chunk.push_back(pair[1]);
+        ordered_position.push_back(i);
+      end
+      next[0] = 1;
+      next[1] = drop_second ? 4 : 3;
+      for (int turn = 0; next[0] < pair[0].beat.size() || next[1] < pair[1].beat.size(); turn = 1 - turn) begin
+        int which;
+        which = next[turn] < pair[turn].beat.size() ? turn : 1 - turn;
+        ordered_chunk.push_back(pair[which]);
+        ordered_position.push_back(next[which]);
+        next[which]++;
+      end
+      while (!source_idle()) begin
+        @(posedge bus.clk);
+      end
+      clk_cycles(100);
+      sink_stop = 1'b0;
+      wait_drained(8000, "two headers back to back in one lane");
+    endtask
+
     task automatic error_case(chunk bad, logic [31:0] bits, exponent_mix mix, int row);
       chunk after;
       chunk beside;
@@ -1429,6 +1730,8 @@ package wdec_tb_env;
       logic [11:0] unmapped [$] = '{12'h030, 12'h034, 12'h0FC, 12'h140, 12'h2A0, 12'hFFC};
       chunk c;
       chunk d;
+      chunk holders [$];
+      longint done_before;
       int bits;
       int row;
 
@@ -1529,6 +1832,77 @@ package wdec_tb_env;
         row += 4 * WORDS;
       end
 
+      // give every lane a length mismatch of its own
+      note($sformatf("errors: a LENGTH_MISMATCH chunk in each of the %0d lanes", LANES));
+      for (int lane = 0; lane < LANES; lane++) begin
+        c = mismatched(mix, lane % 2 == 0 ? 7 : -5, 16'hE000);
+        send(lane % TIDS, c);
+        wait_drained(4000, c.label);
+        expect_error_register(32'h1 << ERR_LENGTH_MISMATCH, c.label);
+        clear_errors(32'h1 << ERR_LENGTH_MISMATCH, c.label);
+      end
+
+      // Drop chunks in slot 1 of every lane while the held output keeps a chunk in each slot 0. The drop
+      // point moves along the raw beats at the end, so the ABORT lands in each of the lane's beat buffers.
+      note($sformatf("errors: TLAST drops in slot 1 of each lane behind %0d held chunks", LANES));
+      sink_stop = 1'b1;
+      holders.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        holders.push_back(make_chunk(mix, 0, row));
+        row += WORDS;
+        feed.push_back(holders[lane]);
+      end
+      foreach (holders[i]) begin
+        wait_header(holders[i]);
+      end
+      for (int round = 0; round < 6; round++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          c = tail_dropped(mix, round == 0, round, 16'hE000);
+          send(TIDS - 1, c);
+          wait_sent(c);
+        end
+      end
+      sink_stop = 1'b0;
+      wait_drained(6000, "drops behind held chunks");
+
+      // two headers back to back in each lane
+      for (int i = 0; i < LANES; i++) begin
+        note(i % 2 == 1 ? "errors: a header and a chunk dropped on beat 3 back to back into one lane, every other slot held"
+                        : "errors: two headers back to back into one lane, every other slot held");
+        one_lane_open(mix, i % 2 == 1, row);
+      end
+
+      // drop a chunk in slot 0 of every lane
+      note("errors: TLAST drops in slot 0 of each lane");
+      for (int lane = 0; lane < LANES; lane++) begin
+        c = tail_dropped(mix, lane % 4 == 0, lane % 4, 16'hE000);
+        send(TIDS - 1, c);
+        wait_sent(c);
+      end
+      wait_drained(4000, "drops in idle lanes");
+
+      // Fill both slots of every lane with the output held. Each lane then idles after a slot 1 chunk
+      // before it takes another.
+      note("errors: good chunks in both slots of every lane after the drops");
+      sink_stop = 1'b1;
+      for (int i = 0; i < 2 * LANES; i++) begin
+        feed.push_back(make_chunk(mix, 0, row));
+        row += WORDS;
+      end
+      while (!source_idle()) begin
+        @(posedge bus.clk);
+      end
+      clk_cycles(100);
+      sink_stop = 1'b0;
+      wait_drained(8000, "both slots of every lane");
+      for (int i = 0; i < LANES; i++) begin
+        feed.push_back(make_chunk(mix, 0, row));
+        row += WORDS;
+      end
+      wait_drained(4000, "one chunk in each idle lane");
+      expect_error_register((32'h1 << ERR_EARLY_TLAST) | (32'h1 << ERR_LATE_TLAST), "drops in every lane");
+      clear_errors((32'h1 << ERR_EARLY_TLAST) | (32'h1 << ERR_LATE_TLAST), "drops in every lane");
+
       // raise errors on two TIDs back to back and clear them one at a time
       note("errors: bad tag and early TLAST in consecutive headers");
       c = malformed(mix, 0, 16'hE000, bits);
@@ -1541,6 +1915,24 @@ package wdec_tb_env;
       clear_errors(32'h1 << ERR_BAD_TAG, "clear of BAD_TAG alone");
       expect_error_register(32'h1 << ERR_EARLY_TLAST, "EARLY_TLAST left after clearing BAD_TAG");
       expect_irq(1'b1, "EARLY_TLAST left");
+
+      // Read the command registers with every write data bit set. A read must start no command.
+      note("errors: reads of ERROR_CLEAR, TABLE_LOAD and SNAPSHOT");
+      check_snapshot("before the reads of the command registers");
+      done_before = chunks_done;
+      send(5, make_chunk(mix, 0, row));
+      row += WORDS;
+      wait_drained(4000, "chunk after the snapshot");
+      reg_write(REG_TABLE_INDEX, 32'hE);
+      reg_read_write_only(REG_ERROR_CLEAR, "ERROR_CLEAR");
+      reg_read_write_only(REG_TABLE_LOAD, "TABLE_LOAD");
+      reg_read_write_only(REG_SNAPSHOT, "SNAPSHOT");
+      reg_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after reads of the command registers");
+      pclk_cycles(30);
+      reg_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after reads of the command registers");
+      reg_expect(REG_CHUNKS_DONE, 32'(done_before), '1, "CHUNKS_DONE after a read of SNAPSHOT");
+      expect_error_register(32'h1 << ERR_EARLY_TLAST, "ERROR after a read of ERROR_CLEAR");
+      check_snapshot("after the reads of the command registers");
 
       // gate irq with IRQ_ENABLE
       reg_write(REG_CTRL, 32'h0);
@@ -1555,6 +1947,10 @@ package wdec_tb_env;
     task automatic run_resets();
       exponent_mix mix;
       code_table table_image;
+      exponent_mix other_mix;
+      exponent_mix spoiled_mix;
+      code_table other_image;
+      code_table spoiled_image;
       logic [31:0] data;
       logic error;
       chunk c;
@@ -1704,6 +2100,51 @@ package wdec_tb_env;
         base += WORDS;
       end
       wait_drained(6000, "traffic after rst_n");
+
+      // Reset pclk at a few points of a load of table 7 while chunks on tables 0 and 2 stream. Table 7 is
+      // then unspecified and may read valid, and everything else must be unchanged.
+      other_mix = normal_mix(110, 40);
+      other_image = new();
+      other_image.from_mix(other_mix, 31, 1'b1);
+      load_table(2, other_image);
+      spoiled_mix = normal_mix(100, 40);
+      spoiled_image = new();
+      spoiled_image.from_mix(spoiled_mix, 31, 1'b1);
+      for (int delay = 0; delay < 4; delay++) begin
+        note($sformatf("resets: presetn %0d pclk cycles into a load of table 7", delay));
+        for (int i = 0; i < LANES; i++) begin
+          feed.push_back(make_chunk(i % 2 == 0 ? mix : other_mix, 2 * (i % 2), base));
+          base += WORDS;
+        end
+        stage_table(spoiled_image.image);
+        reg_write(REG_TABLE_INDEX, 32'h7);
+        reg_write(REG_TABLE_LOAD, 32'h1);
+        pclk_cycles(delay);
+        #3.0;
+        bus.presetn = 1'b0;
+        table_valid_unknown[7] = 1'b1;
+        pclk_cycles(3);
+        #3.0;
+        bus.presetn = 1'b1;
+        wait_status_clear(STATUS_LOAD_BUSY, "load cut short by presetn");
+        reg_expect(REG_TABLE_INDEX, 32'h0, 32'hF, "TABLE_INDEX after presetn during a load");
+        wait_drained(6000, "traffic through presetn during a load");
+      end
+      check_snapshot("presetn during loads of table 7");
+
+      // load table 7 again and use it beside the others
+      note("resets: table 7 loaded again after the cut loads");
+      load_table(7, spoiled_image);
+      for (int i = 0; i < LANES; i++) begin
+        case (i % 3)
+          0: c = make_chunk(mix, 0, base);
+          1: c = make_chunk(other_mix, 2, base);
+          default: c = make_chunk(spoiled_mix, 7, base);
+        endcase
+        feed.push_back(c);
+        base += WORDS;
+      end
+      wait_drained(6000, "traffic on tables 0, 2 and 7");
       check_snapshot("resets");
     endtask
 
@@ -1763,7 +2204,18 @@ package wdec_tb_env;
       sink_low_cycles = 0;
       sink_percent = 50;
       wait_drained(12000, "backpressure");
+
       sink_percent = 100;
+
+      // trickle beats into both slots of the lanes
+      note($sformatf("backpressure: %0d chunks with 30 idle cycles between the beats of each TID", 2 * LANES));
+      for (int i = 0; i < 2 * LANES; i++) begin
+        c = make_chunk(mix, 0, base);
+        c.gap = 30;
+        base += WORDS;
+        feed.push_back(c);
+      end
+      wait_drained(4000, "trickling chunks");
       check_snapshot("backpressure");
     endtask
 
