@@ -25,11 +25,6 @@ puts "Clock tree: [llength $sram_pins] SRAM clock pins held off the tree"
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-# Give each SRAM clock pin a buffer of its own beside the pin, fed from the net that feeds the nearest
-# leaf buffer, so that the macro is clocked with the registers around it. A plain connection to a
-# leaf net puts 25 fF at the end of a long wire.
-set dbu [$block getDbUnitsPerMicron]
-
 # Whether a clock net reaches the clock port through tree buffers alone, with no clock gate
 proc ungated {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -50,6 +45,11 @@ proc ungated {net} {
     return 0
 }
 
+# Give each SRAM clock pin a buffer of its own beside the pin, fed from the net that feeds the nearest
+# ungated leaf buffer, so that the macro is clocked with the registers around it. A plain connection
+# to a leaf net puts 25 fF at the end of a long wire.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
 set leaf_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_leaf_*]
 foreach inst $sram_pins {
     set pin [$inst findITerm clk]
@@ -71,7 +71,6 @@ foreach inst $sram_pins {
         error "no leaf buffer for [$inst getName]"
     }
     set feed [[$nearest findITerm A] getNet]
-    set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
     set name [regsub -all {\.} [$inst getName] _]
     set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
     set net [odb::dbNet_create $block clknet_sram_$name]

@@ -33,6 +33,7 @@ foreach corner $timing_corners {
     report_clock_skew -corner $corner -digits 1 > $reports/final_skew_$corner.rpt
     report_clock_latency -corner $corner -digits 1 > $reports/final_latency_$corner.rpt
 }
+
 # Report the clock arrival at the clock pin of each hardened block
 set file [open $reports/final_block_clocks.rpt w]
 foreach inst [$block getInsts] {
@@ -52,7 +53,8 @@ report_wns -digits 1 >> $reports/final_summary.rpt
 report_design_area >> $reports/final_summary.rpt
 report_cell_usage > $reports/final_cells.rpt
 
-# Count the hold buffers that repair put in, against the placed cell area
+# Count the hold buffers that repair put in (hold1, hold2 and so on), against the placed cell area.
+# The lane has registers named hold too.
 set hold_area 0.0
 set cell_area 0.0
 set dbu [$block getDbUnitsPerMicron]
@@ -63,7 +65,7 @@ foreach inst [$block getInsts] {
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
     }
 }

@@ -15,8 +15,11 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $build/final/$level.def
 
-# Draw the cells, macros, pins and clock nets without the supply grid and fill, which would hide them
-save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}] \
+# Draw the cells, macros, pins and clock nets without the supply grid and fill, which would hide
+# them, about 1,000 pixels wide
+set block [ord::get_db_block]
+set resolution [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron]) / 1000}]
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \

@@ -17,4 +17,6 @@ lane-route-1,wdec_lane,final,0.0,0.0,6.0,0,0,5939,36490,46.8,runs/lane-route-1.r
 lane-route-2,wdec_lane,final,0.0,0.0,7.1,0,0,5958,36780,46.9,runs/lane-route-1.rst
 top-route-1,wdec_top,detailed route,0.0,0.0,6.9,213,0,-,-,-,runs/top-route-1.rst
 top-route-2,wdec_top,global route,-,-,-,74,-,-,-,-,runs/top-route-1.rst
-top-route-3,wdec_top,final,0.0,0.0,3.3,2,0,5492,-,-,runs/top-route-1.rst
+top-route-3,wdec_top,final,0.0,0.0,3.3,2,0,5492,44190,-,runs/top-route-1.rst
+top-route-4,wdec_top,final,0.0,0.0,0.6,2,0,5204,-,-,runs/top-route-1.rst
+lane-signoff-1,wdec_lane,signoff,0.0,0.0,7.1,0,0,5907,35026,51.7,runs/signoff-1.rst

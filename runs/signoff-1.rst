@@ -69,9 +69,11 @@ corner, and no slew or capacitance violation. top-full-1 failed structure::
             apb_paddr[0], apb_paddr[1], apb_pprot[0], apb_pprot[1], apb_pprot[2]
 
 The specification ignores those inputs, so the top's configuration now lists them with that reason.
-The whole run had passed lock, size, design, equiv, coverage, bench, gatesim and rtl when this
-record was written. Its DRC runs on a fifth of the die's 10 um windows (about 340), and had not
-finished.
+When this record was written, the whole run had also passed lock, size, design, equiv, coverage,
+bench, gatesim, rtl, placement, mutants, lvs (with the lanes' GDS), grid, macros, power and
+crossings (with the new ``[[crossing]]`` entries). Its DRC runs on a fifth of the die's 10 um
+windows (about 340) and had not finished, nor had ir, slack, clocks, electrical and the other
+timing checks.
 
 A trial from the placed top with a hold margin of -1 ps, which pads no endpoint that already meets
 hold, cut the hold buffers from 7.6% to 2.5% of the cell area and left the fast-corner hold at

@@ -21,6 +21,22 @@ nets carry a rule of double width and spacing and are routed on M6 and M7::
     Clock tree: trunk nets clknet_4_0_0_clk
     Clock tree: trunk nets clknet_5_0__f_clk clknet_5_1__f_clk
 
+The clock arrives at the lanes' clock pins between 247 and 298 ps at the slow corner (early and
+late, derates included), within the 350 ps that the top may spend. The latest lane pins differ by
+16 ps. The spine registers are clocked at a mean of 453 ps, and the lanes' own registers at about
+279 + 170 = 449 ps (the lane's mean arrival from its sign-off run), so the two sides of every lane
+port lie about 4 ps apart against the 30 ps allowed.
+
+==========================================  ==============  ==============
+Clock figure, slow corner                   Measured        Limit
+==========================================  ==============  ==============
+Insertion at the lane clock pins (ps)       247 to 298      350
+Spread of the latest lane pins (ps)         16              30
+Spine registers against lane registers      about 4         30
+Skew among the spine registers (ps)         21 (444 to 465)
+pclk tree insertion and skew (ps)           193 to 198, 5
+==========================================  ==============  ==============
+
 Congestion in the spine
 -----------------------
 
@@ -71,3 +87,9 @@ Hold buffers, share of cell area       not measured      not measured      7.6%
 
 top-route-2 was stopped after its global route. The run between top-route-2 and top-route-3 that
 routed without the repair on extracted wires ended at -15.9 ps of hold at the fast corner.
+
+A trial (top-route-4) from the same placement with a hold margin of -1 ps, which pads no endpoint
+that already meets hold, still left two over-full edges after the first global route. The overflow
+therefore comes from the placement of the column stages and not from the hold buffers. The trial cut
+the hold buffers from 7.6% to 2.5% of the cell area, with +66.4 ps of setup and +0.6 ps of hold at
+the fast corner. It was not adopted, because the sign-off runs had started on top-route-3.

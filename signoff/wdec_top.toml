@@ -82,6 +82,53 @@ sdc = ["constraints/wdec_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/wdec_top_shift.sdc"]
 
+# Inputs that the specification accepts and ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "APB addresses are word addresses, so apb_paddr[1:0] is ignored, and apb_pprot is accepted and ignored"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb.u_clear_request.request", "u_control.u_apb.u_load_request.request", "u_control.u_apb.u_snapshot_request.request", "u_control.u_clear.ack", "u_control.u_errors.error", "u_control.u_load.ack", "u_control.u_snapshot.ack"]
+reason = "request and acknowledge of the four-phase handshakes of table load, snapshot and error clear, and the error bits, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_control.u_pclk_reset.meta", "u_control.u_pclk_reset.rst_n_sync"]
+reason = "presetn is asserted asynchronously and released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_control.u_clk_reset.meta", "u_control.u_clk_reset.rst_n_sync"]
+reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.u_clk_reset.rst_n_sync"]
+reason = "the clk domain's reset reaches the pclk domain only through the two-flop synchronizer of STATUS.CLK_RESET"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb.u_stage.g_word[*].g_byte[*].byte_value", "u_control.u_apb.table_index"]
+to = ["u_dispatch.bc_data", "u_control.load_index"]
+reason = "the staging area and TABLE_INDEX are held while LOAD_BUSY is 1 and are taken in clk after the synchronized load request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb.clear_mask"]
+to = ["u_control.u_errors.mask"]
+reason = "the clear mask is held while CLEAR_BUSY is 1 and is taken in clk after the synchronized clear request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_snapshot_bank.q"]
+to = ["u_control.u_apb.u_snapshot_copy.q"]
+reason = "the snapshot copies are held in clk until the acknowledge, and are taken in pclk after the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
