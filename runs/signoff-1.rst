@@ -86,3 +86,17 @@ Not checked
 The lane's SRAM paths rest on the macro's typical-only view and are estimates. Flat timing of the
 top with the lanes' own parasitics is left to the project's own script. The top has no result for
 drc, lvs, ir, power, mutants or levels yet.
+
+Lane signed off
+---------------
+
+A second whole run of the lane (lane-full-2, ``signoff run signoff/wdec_lane.toml -j 6 --record``) on
+the same layout and the testbench of commit 0dcb7d9 passed every check, DRC, LVS and mutants
+included, and wrote the lane's figures to ``runs/signoff.csv``::
+
+    PASS  drc          ...
+    PASS  mutants      2 of 2 items passed, 1828 s
+    SIGNOFF PASS wdec_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal those of lane-full-1 (setup +49.2 ps, hold +7.1 ps, 38.1 mW). The top still needs a
+whole run to the end.
