@@ -94,7 +94,7 @@ A second whole run of the lane (lane-full-2, ``signoff run signoff/wdec_lane.tom
 the same layout and the testbench of commit 0dcb7d9 passed every check, DRC, LVS and mutants
 included, and wrote the lane's figures to ``runs/signoff.csv``::
 
-    PASS  drc          ...
+    PASS  drc          3 of 3 items passed, 1567 s
     PASS  mutants      2 of 2 items passed, 1828 s
     SIGNOFF PASS wdec_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
