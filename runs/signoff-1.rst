@@ -107,12 +107,13 @@ Top checks on the routed top
 A run of the top's layout and timing checks (top-only-2, ``--only
 structure,slack,electrical,clocks,ir,routing,parasitics,corners,sdc,constrained,exceptions``) on
 top-route-3 passed structure (with the ignored APB inputs allowed), slack in every mode and corner,
-clocks, parasitics, corners, sdc, constrained and exceptions, and failed one electrical item::
+clocks, parasitics, corners, sdc, constrained, exceptions and routing (no router marker, open or short), and failed one electrical item. Its IR check had not finished when work stopped::
 
     FAIL  electrical   12 of 13 items passed, 3289 s
             fail port_buffers: 3 ports meet logic with no buffer or pad between: apb_pwdata[16], apb_pwdata[18], apb_pwdata[23]
     PASS  slack        42 of 42 items passed, 3290 s
     PASS  clocks       16 of 16 items passed, 5147 s
+    PASS  routing      6 of 6 items passed, 6318 s
 
 The three inputs already drive logic directly in the placed netlist of top-place-8, so the port
 buffers that placement inserts were lost there for these bits. The cause is not diagnosed yet, and
