@@ -189,10 +189,15 @@ module wdec_dispatch #(
   assign target_id = {target_lane, target_slot};
   assign needs_lane = header_good || streaming;
 
+  // Lane numbers are three bits wide for up to eight lanes: absent lanes read as having no credit,
+  // so that no index reaches past the credit register.
+  logic [7:0] credit_ready_any;
+  assign credit_ready_any = 8'(credit_ready);
+
   // A waiting header holds the stream, so every TID behind it waits as well.
   assign stall = inject_request
                  || inject
-                 || (needs_lane && !credit_ready[target_lane])
+                 || (needs_lane && !credit_ready_any[target_lane])
                  || (header_good && !(free_found && pick_fresh));
   assign beat_ready = !stall;
   assign take = beat_valid && !stall;

@@ -110,6 +110,11 @@ module wdec_merge_stage #(
   logic [1:0] grant;
   logic       shared_grant;
 
+  // Owners are three bits wide for up to eight lanes: an absent lane reads as busy, so that no
+  // index reaches past lane_idle.
+  logic [7:0] lane_idle_any;
+  assign lane_idle_any = 8'(lane_idle);
+
   assign fresh = mw_valid & ~take & ~took;
   assign owner_here[0] = arriving_owner == FIRST_LANE;
   assign owner_here[1] = arriving_owner == FIRST_LANE + 3'd1;
@@ -117,7 +122,7 @@ module wdec_merge_stage #(
 
   // A slot owned further east is left for its owner unless that lane has no chunk in
   // flight, because an owner with a word must never lose its turn.
-  assign shared = (arriving_owner[2:1] <= 2'(COLUMN)) || lane_idle[arriving_owner];
+  assign shared = (arriving_owner[2:1] <= 2'(COLUMN)) || lane_idle_any[arriving_owner];
 
   always_comb begin
     grant = '0;
