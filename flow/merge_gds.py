@@ -87,7 +87,10 @@ def main():
     for name in sorted(used & set(args.black_box)):
         print(f"Merge: {name} stays a black box with its LEF pins")
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"Merge: wrote {args.out} with {len(used)} cells under {args.top}")
 
 
