@@ -44,7 +44,7 @@ define run_stage
 mkdir -p $(BUILD)/$(1)/logs
 env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) \
     SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc DONT_USE=$(DONT_USE) NETLIST=$(3) BLOCK_LIBS="$(4)" BLOCK_LEFS="$(5)" \
-    STAGE_HOOK=$(CURDIR)/tools/laypnr_checks.tcl \
+    STAGE_HOOK=$(CURDIR)/tools/laypnr_checks.tcl REPAIR_HOOK=$(CURDIR)/tools/laypnr_repair.tcl \
     $(PNR_TOOL) --no-guess $(foreach code,$(PNR_ALLOW),--allow $(code)) -threads $(THREADS) -exit $(CURDIR)/flow/$(2) \
     2>&1 | tee $(BUILD)/$(1)/logs/$(basename $(2)).log
 endef
