@@ -22,6 +22,41 @@ foreach inst [instances_of $sram_master] {
 }
 puts "Clock tree: [llength $sram_pins] SRAM clock pins held off the tree"
 
+# Where the level asks for it, move each clock gate to the middle of the registers that it clocks,
+# so that its gated tree starts among them. The placer puts a gate by its enable logic: one gate of
+# the top stood 117 um east of its stage's registers, and the tree's first wire after it made those
+# registers the latest of the block (top-route-5).
+if {$clock_gate_centroid} {
+    set moved {}
+    foreach inst [$block getInsts] {
+        set gated [$inst findITerm GCLK]
+        if {![string match ICG* [[$inst getMaster] getName]] || [$gated getNet] eq "NULL"} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [[$gated getNet] getITerms] {
+            if {[[$iterm getInst] getName] eq [$inst getName]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} {
+            $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+            lappend moved [$inst getName]
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+    puts "Clock tree: [llength $moved] clock gates moved to the middle of their registers"
+}
+
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
@@ -126,7 +161,8 @@ report_design_area > $reports/cts_area.rpt
 
 # Repair setup, then hold at both corners, and legalize
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 global_connect

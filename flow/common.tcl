@@ -62,6 +62,25 @@ proc read_constraints {} {
     unset_case_analysis [get_ports scan_en]
     set_max_delay 10000 -from [get_ports scan_en]
 
+    # Where the level asks for it, the flow pads the hold of some inputs further than the SDC does.
+    # The SDC counts a port's budget from the mean clock arrival at the registers that the session
+    # sees; at the top those are its own, clocked 19 to 24 ps after the mean of the whole block with
+    # the lanes' registers, which is what flat timing sees. As in the SDC, the last scan input is
+    # pclk's and the other inputs listed are clk's. Each clock's reference pin is found once: found
+    # again for each port, after the tree, it took more than ten minutes a stage.
+    set scan_inputs [get_ports -quiet {scan_in[*]}]
+    set pclk_scan_input "scan_in\[[expr {[llength $scan_inputs] - 1}]\]"
+    set references {}
+    foreach {pattern extra} $::input_hold_extra {
+        foreach port [get_ports -filter "direction == input" $pattern] {
+            set clock [expr {[get_full_name $port] eq $pclk_scan_input ? "pclk" : "clk"}]
+            if {![dict exists $references $clock]} {
+                dict set references $clock [at_mean_arrival $clock]
+            }
+            set_input_delay {*}[dict get $references $clock] -min [expr {-$extra}] $port
+        }
+    }
+
     source $::rc_file
 
     # Bar the cells outside the approved list, of the libraries that are read
@@ -75,6 +94,19 @@ proc read_constraints {} {
     }
     close $file
     set_dont_use $banned
+}
+
+# Repairs that the layout tool offers beyond OpenROAD's commands: the hook that the make include names
+# replaces these two procedures. Without it, hold is repaired with OpenROAD's options, and a stage that
+# needs the repair on extracted wires stops.
+proc hold_repair_options {} {
+    return {}
+}
+proc repair_routed {} {
+    error "no repair on extracted wires: the layout tool's repair hook (REPAIR_HOOK) is not set"
+}
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+    source $::env(REPAIR_HOOK)
 }
 
 # Open a stage's checkpoint
@@ -146,4 +178,59 @@ proc check_macros {orientations} {
         lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     puts "Macro check: [expr {[llength $boxes] / 2}] macros fixed inside the core, on grid and apart"
+}
+
+# Port buffers. Every signal port that switches meets a buffer, never logic, so that the outside sees
+# one known load or driver. buffer_ports gives them at placement, but setup repair may take a port's
+# buffer out again as one of its moves, so the stages buffer bare ports again after their repairs.
+# The routed top's repair takes out no buffer.
+set port_buffer_cell BUFx3_ASAP7_75t_R
+
+proc is_buffer_master {master} {
+    return [regexp {^(BUF|HB)} [$master getName]]
+}
+
+# Nets of the signal ports that meet logic directly: an input whose net reaches any cell that is not a
+# buffer, an output driven by a cell that is not a buffer or a tie cell. Clock ports are left to the
+# clock tree.
+proc bare_port_nets {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$bterm getIoType] eq "INPUT"} {
+                if {![is_buffer_master $master]} {
+                    set logic 1
+                }
+            } elseif {[$iterm isOutputSignal] && ![is_buffer_master $master]
+                      && ![regexp {^TIE} [$master getName]]} {
+                set logic 1
+            }
+        }
+        if {$logic} {
+            lappend bare [$net getName]
+        }
+    }
+    return $bare
+}
+
+# Put a buffer between each bare port and its logic; the caller legalizes
+proc buffer_bare_ports {} {
+    set bare [bare_port_nets]
+    foreach net $bare {
+        insert_buffer -net $net -buffer_cell $::port_buffer_cell -buffer_name port_buf -net_name port_net
+    }
+    puts "Port buffers: [llength $bare] bare ports buffered again[expr {[llength $bare] ? ": $bare" : ""}]"
+    return [llength $bare]
 }

@@ -20,6 +20,7 @@ detailed_placement
 # their real length, and legalize again
 estimate_parasitics -placement
 repair_timing -setup
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 

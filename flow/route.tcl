@@ -20,7 +20,8 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
@@ -54,7 +55,7 @@ check_antennas -report_file $reports/antennas.rpt
 
 # Repair setup and hold once more on the extracted wires, and route the changed nets again. Hold on
 # the stream inputs moved by 20 ps from the global routes to extraction.
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
+repair_routed
 
 # Fill every gap in the rows, and connect the new cells' supplies
 filler_placement $fill_cells

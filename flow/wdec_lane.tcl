@@ -48,6 +48,8 @@ set max_fanout 24
 set clock_rc_layers {M6 M5}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Clock gates stay where placement put them before the tree is built
+set clock_gate_centroid 0
 set clock_max_skew 30
 set clock_trunk_port clk
 set clock_trunk_layers ""
@@ -57,6 +59,8 @@ set sram_clock_buffer BUFx4f_ASAP7_75t_L
 # Timing repair after the tree
 # Flat timing of the top sees hold inside a lane up to 6 ps worse than the lane alone.
 set hold_margin 6
+set hold_repair_missed_only 0
+set input_hold_extra {}
 set hold_buffer BUFx2_ASAP7_75t_R
 
 # Routing
@@ -64,6 +68,8 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set route_adjustments {M2-M6 0.25}
 set route_bottom_layer M1
 set route_iterations 64
+# Setup repair on the routed lane may take out buffers
+set routed_buffer_removal 1
 
 # Scan
 set scan_chains {clk {0 1 2 3 4}}

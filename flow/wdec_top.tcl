@@ -52,7 +52,10 @@ set supply_top_layer M9
 # Placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.50
+# A target of 0.50 left a few M2 gcell edges at the spine's centre line one track over the capacity
+# held back for the detailed router (top-route-3). 0.45 spreads the spine's logic, but still leaves
+# a few such edges (top-route-5), as did padding its cells by one or two sites.
+set place_density 0.45
 set max_fanout 24
 
 # Clock tree
@@ -62,6 +65,8 @@ set max_fanout 24
 set clock_rc_layers {M6 M7}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+# Clock gates stand in the middle of their registers before the tree is built
+set clock_gate_centroid 1
 set clock_max_skew 30
 set clock_trunk_port clk
 set clock_trunk_layers M6-M7
@@ -69,7 +74,16 @@ set clock_trunk_levels 1
 set sram_clock_buffer ""
 
 # Timing repair after the tree
-set hold_margin 0
+# Hold is repaired only where it is missed, to 3 ps: the repair's default, which also pads ends that
+# meet hold narrowly and aims past the margin, spent 14.8% of the cell area on hold buffers
+# (top-route-6 trial), against 6.1% for this way (top-route-7 trial).
+set hold_margin 3
+set hold_repair_missed_only 1
+# The clocked inputs get 25 ps more hold than the SDC asks in the flow: flat timing of the whole
+# block counts their budget from a mean clock arrival 19 to 24 ps earlier. With the stream inputs
+# alone padded by 20 ps, a scan input still missed hold by 12 ps there (top-route-8 trial), and with
+# every clocked input padded by 20 ps a stream input missed it by 0.5 ps (top-route-9).
+set input_hold_extra {s_axis_* 25 wb_ready 25 scan_en 25 scan_in* 25}
 set hold_buffer BUFx2_ASAP7_75t_R
 
 # Routing
@@ -79,6 +93,8 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set route_adjustments {M2-M7 0.25 M2 0.10 M4 0.10 M6 0.10}
 set route_bottom_layer M1
 set route_iterations 64
+# Setup repair on the routed top takes out no buffer, so that no port loses its port buffer there
+set routed_buffer_removal 0
 
 # Scan: four chains of clk flip-flops and one of pclk flip-flops, after the lanes' chains
 set scan_chains {clk {0 1 2 3} pclk {4}}
