@@ -456,6 +456,12 @@ port, so the insertion delay does not eat into them. The port registers must sta
 within the sign-off skew window of that mean. SRAM clock pins may be clocked early to
 save hold buffers. Clock cells use LVT or SLVT with integer drives.
 
+At the top, each clock gate is moved to the middle of the registers that it clocks
+before the tree is built, so that its gated branch starts among them. Left by its
+enable logic, one merge stage's gate stood 117 um from its registers and made them the
+latest of the block, 12 ps over the skew budget in flat timing (run record
+top-route-2).
+
 
 Budgets
 -------
@@ -500,7 +506,11 @@ gets 60%. Each lane port therefore has 0.40 x 909 = 364 ps of input or output de
 and each lane input and output goes straight to or from a flop at the lane's edge.
 
 The hold-fix budget must cover input padding. Stream inputs are timed with a
-minimum input delay of 0 ps and need about 40 ps each. Each SRAM input needs about
+minimum input delay of 0 ps and need about 40 ps each. At the top the flow repairs
+hold only where it is missed, to 3 ps, and pads the clocked inputs 25 ps beyond
+the SDC: the SDC counts their budget from the mean clock arrival of the top's own
+registers, which lies 19 to 24 ps after that of the whole block, lanes included,
+which flat timing uses (run record top-route-2). Each SRAM input needs about
 55 ps, which is about two BUFx2 (0.073 um² each) at the fast corner. A lane has
 5 x 73 = 365 macro inputs, so its padding comes to about 53 um², or 1.1% of its
 synthesized cell area.
@@ -731,3 +741,14 @@ specification and *WDEC interface* hold the built behaviour.
      - the load is cancelled unless the dispatcher has accepted it, and an accepted
        load spoils only its own index
      - The ``clk`` side copies the index when it takes the request.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4e85b8e, after the full layout and sign-off pass of both
+levels. Its last change read the lanes' credit and idle bits through eight-entry
+vectors, so that no index passes the six-lane arrays. Later changes to the block
+keep ``rtl/`` as it is: a change asked for as an ECO is a script on the frozen
+design's database, with any RTL or test change as a patch in ``eco/``. The outlines
+at freeze are 155.52 x 103.68 um for the lane and 654.91 x 261.36 um for the top;
+the README gives their areas and utilization with the runs that measured them.

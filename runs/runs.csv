@@ -20,3 +20,9 @@ top-route-2,wdec_top,global route,-,-,-,74,-,-,-,-,runs/top-route-1.rst
 top-route-3,wdec_top,final,0.0,0.0,3.3,2,0,5492,44190,-,runs/top-route-1.rst
 top-route-4,wdec_top,final,0.0,0.0,0.6,2,0,5204,-,-,runs/top-route-1.rst
 lane-signoff-1,wdec_lane,signoff,0.0,0.0,7.1,0,0,5907,35026,51.7,runs/signoff-1.rst
+top-route-5,wdec_top,final,0.0,0.0,9.4,8,0,5827,-,-,runs/top-route-2.rst
+top-route-6,wdec_top,final,0.0,0.0,7.0,11,0,6003,-,-,runs/top-route-2.rst
+top-route-7,wdec_top,final,0.0,0.0,0.4,8,0,5459,-,-,runs/top-route-2.rst
+top-route-8,wdec_top,final,0.0,0.0,3.3,1,0,5328,-,-,runs/top-route-2.rst
+top-route-9,wdec_top,final,0.0,0.0,3.3,1,0,5328,-,-,runs/top-route-2.rst
+top-route-10,wdec_top,final,0.0,0.0,3.1,2,0,5482,-,-,runs/top-route-2.rst

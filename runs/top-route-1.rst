@@ -69,8 +69,8 @@ on the stream inputs::
 A port's delay counts from the mean clock arrival, so the launch and the capture share no clock path
 and get no reconvergence credit. The 5% derates then cost about 30 ps, which is why the
 specification plans about 40 ps of delay on each stream input. The global-route estimate had these
-paths at +5.4 ps. The routing stage now ends with a repair on extracted wires
-(``repair_routed_timing``), which routes the changed nets again.
+paths at +5.4 ps. The routing stage now ends with a repair on extracted wires, which routes the
+changed nets again (the layout tool's repair hook, described in ``tools/``).
 
 =====================================  ================  ================  ================
 Figure                                 top-route-1       top-route-2       top-route-3
