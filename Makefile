@@ -105,7 +105,10 @@ $(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb $(call stamp,flow/clock_tree.
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/7_cts.odb $(call stamp,flow/route.tcl)
 	$$(call run_stage,$(1),route.tcl,,$(4))
 
-$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/8_route.odb $(call stamp,flow/finish.tcl)
+$(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/8_route.odb $(call stamp,flow/eco.tcl flow/eco_cells.tcl)
+	$$(call run_stage,$(1),eco.tcl,,$(4))
+
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/9_eco.odb $(call stamp,flow/finish.tcl)
 	$$(call run_stage,$(1),finish.tcl,,$(4))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/merge_gds.py) $(9)

@@ -463,6 +463,19 @@ latest of the block, 12 ps over the skew budget in flat timing (run record
 top-route-2).
 
 
+Placement ECO
+-------------
+
+The detailed router does not know the deck's rule V0.M1.AUX.3: where a cell's V0 sits in a short
+horizontal M1 stub of a pin, the M1 over it must match the V0's width on two opposite sides. On
+pin B of OR2x2, whose stub ends 5 nm past its V0, the router once crossed the stub with an M1 wire
+between two VIA12 of a net passing through the pin, and left M1 wider than the V0 on every side.
+A stage after routing moves each cell named for this in ``flow/eco_cells.tcl`` by the nearest free
+site along its row, takes the wires off its nets, and routes them again, which reaches the pin on
+other M1 tracks. The names hold for one layout: after any change ahead of routing, the layout's
+markers of that rule are read again and the list follows them.
+
+
 Budgets
 -------
 

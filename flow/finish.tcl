@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 set timing_corners {SS FF}
 set ::clock_tree_built 1
-load_stage 8_route
+load_stage 9_eco
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set final $build/final
