@@ -350,9 +350,11 @@ Top
 The top has two rows of three lanes with a horizontal spine between them. The upper
 row is in R0 and the lower row is mirrored (MX), so both face the spine. Lane ``k``
 stands in column ``k/2``, in the upper row when ``k`` is even. Channels between
-lanes are 10.8 um wide.
+lanes are 11.88 um wide, so that the lane pitch of 167.4 um is a multiple of the top's
+5.4 um M7 grid and every lane's centre line meets it alike (see Layers and power
+grid).
 
-Three lanes and two channels take 3 x 155.52 + 2 x 10.8 = 488 um. The two rows take
+Three lanes and two channels take 3 x 155.52 + 2 x 11.88 = 490 um. The two rows take
 207 um, and with a spine of 47.52 um and 2.16 um core margins the die is about
 261 um high. At 2.5:1 it is about 655 um wide, so the spine runs about 80 um past the
 lanes at each end. At least 8.64 um is kept at each end for the pin stages. The
@@ -398,6 +400,16 @@ The lane's grid ends in M6 straps, which are its supply pins. The top joins them
 with M7 straps and feeds them from an M8 and M9 mesh. The top's supplies enter at
 micro-bumps on M9, VDD and VSS alternating on a 50 um square pitch, and those bump
 sites are the sources for IR analysis.
+
+The top's M7 straps stand 5.4 um apart for each net, in VSS and VDD pairs 0.82 um
+apart that straddle every lane's centre line. Its M8 and M9 straps are 2 um
+wide, the widest that the deck allows, VDD and VSS alternating, each net every 8.4 um.
+Each bump's 16 um pad lands on the one or two straps of its net that lie wholly under
+it. The sign-off IR check draws each lane's current from the middle of each of the
+lane's M6 supply pins (0.288 um wide), so the M7 straps next to that line take most of it.
+With single 1.6 um M8 and M9 straps every 25 um and M7 straps 10.8 um apart, that
+check found 8.4% of drop at the top (run record signoff-2): most of it lay in the
+first microns of M9 and M8 from each bump, and along the lanes' M6 pins.
 
 The requirement of 3% static IR drop per rail is shared between the levels, because
 their drops add. The lane gets 1.0% (6.3 mV at 0.63 V) and the top 2.0% (12.6 mV).

@@ -5,7 +5,9 @@
 # Lane k stands in column k/2, in the upper row when k is even. The outline is about 2.5:1, with
 # at least the edge margin west and east of the lanes for the spine's end stages.
 set lane_master wdec_lane
-set lane_channel 10.8
+# Channels of 11.88 um make the lane pitch (167.4 um) a multiple of the M7 grid's 5.4 um, so that
+# every lane's centre line meets the grid alike (see top_pdn.tcl).
+set lane_channel 11.88
 set spine_height 47.52
 set edge_margin 8.64
 set aspect_ratio 2.5
