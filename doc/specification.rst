@@ -352,7 +352,8 @@ row is in R0 and the lower row is mirrored (MX), so both face the spine. Lane ``
 stands in column ``k/2``, in the upper row when ``k`` is even. Channels between
 lanes are 11.88 um wide, so that the lane pitch of 167.4 um is a multiple of the top's
 5.4 um M7 grid and every lane's centre line meets it alike (see Layers and power
-grid).
+grid). Placement puts the lanes on a 0.144 um grid, which moves the outer columns
+0.072 um east, so the channels measure 11.81 and 11.95 um.
 
 Three lanes and two channels take 3 x 155.52 + 2 x 11.88 = 490 um. The two rows take
 207 um, and with a spine of 47.52 um and 2.16 um core margins the die is about

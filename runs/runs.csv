@@ -26,3 +26,10 @@ top-route-7,wdec_top,final,0.0,0.0,0.4,8,0,5459,-,-,runs/top-route-2.rst
 top-route-8,wdec_top,final,0.0,0.0,3.3,1,0,5328,-,-,runs/top-route-2.rst
 top-route-9,wdec_top,final,0.0,0.0,3.3,1,0,5328,-,-,runs/top-route-2.rst
 top-route-10,wdec_top,final,0.0,0.0,3.1,2,0,5482,-,-,runs/top-route-2.rst
+lane-route-3,wdec_lane,final,0.0,0.0,7.1,0,0,5958,36780,46.9,runs/signoff-2.rst
+top-route-11,wdec_top,final,0.0,0.0,3.2,5,0,5373,-,-,runs/signoff-2.rst
+top-route-12,wdec_top,final,0.0,0.0,3.2,5,0,5347,-,-,runs/signoff-2.rst
+top-route-13,wdec_top,final,0.0,0.0,3.1,4,0,5301,-,-,runs/signoff-2.rst
+top-route-14,wdec_top,final,0.0,0.0,3.2,3,0,5449,-,-,runs/signoff-2.rst
+top-route-15,wdec_top,final,0.0,0.0,3.1,3,0,5531,-,-,runs/signoff-2.rst
+top-route-16,wdec_top,final,0.0,0.0,3.1,4,0,5343,-,-,runs/signoff-2.rst

@@ -15,10 +15,34 @@ wdec_lane,core_area_um2,15023.2
 wdec_lane,die_area_um2,16124.3
 wdec_lane,excepted_endpoints,0
 wdec_lane,exceptions,2
-wdec_lane,hold_slack_ns,0.007148
+wdec_lane,hold_slack_ns,0.007135
 wdec_lane,period_ns,0.909
-wdec_lane,power_mw,38.0729
-wdec_lane,setup_slack_ns,0.049215
+wdec_lane,power_mw,38.0727
+wdec_lane,setup_slack_ns,0.049292
 wdec_lane,synth_cells,29089
 wdec_lane,timed_endpoints,33754
-wdec_lane,wire_length_um,277048
+wdec_lane,wire_length_um,276981
+wdec_top,bench_cycles,4860
+wdec_top,bench_escapes_per_chunk,80
+wdec_top,bench_escapes_throughput_pct,130.39
+wdec_top,bench_raw_throughput_pct,100
+wdec_top,bench_sizes_throughput_pct,99.9
+wdec_top,bench_steady_end_ns,3859
+wdec_top,bench_steady_start_ns,1529
+wdec_top,bench_throughput_pct,101.5
+wdec_top,bench_uniform3_throughput_pct,100
+wdec_top,bench_uniform5_throughput_pct,100
+wdec_top,bench_uniform7_throughput_pct,100
+wdec_top,cell_area_um2,5133.55
+wdec_top,core_area_um2,167228
+wdec_top,die_area_um2,171168
+wdec_top,excepted_endpoints,2596
+wdec_top,exceptions,14
+wdec_top,hold_slack_ns,0.001692
+wdec_top,max_delays_ns,0.909
+wdec_top,period_ns,0.909
+wdec_top,power_mw,245.076
+wdec_top,setup_slack_ns,0.068582
+wdec_top,synth_cells,20083
+wdec_top,timed_endpoints,37344
+wdec_top,wire_length_um,868224
