@@ -69,3 +69,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_throughput_pct"
 min = 99.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 171200
