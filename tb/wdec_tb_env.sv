@@ -1629,14 +1629,12 @@ package wdec_tb_env;
       return c;
     endfunction
 
-    // Hold chunks in every slot but the two of one lane, then send that lane two headers back to back.
-    // The first chunk of each round ends with TLAST on beat 1 and frees its slot again, so the open lane
-    // is the one after the lane of the last call.
-    task automatic one_lane_open(exponent_mix mix, bit drop_second, inout int row);
+    // Hold chunks in every slot but the two of one lane, with the output stopped. The first chunk of each
+    // round ends with TLAST on beat 1 and frees its slot again, so the open lane is the one after the lane
+    // of the last call.
+    task automatic hold_other_lanes(exponent_mix mix, inout int row);
       chunk c;
-      chunk pair [$];
       chunk dropped [$];
-      int next [2];
       sink_stop = 1'b1;
       for (int round = 0; round < 2; round++) begin
         for (int i = 0; i < LANES; i++) begin
@@ -1662,6 +1660,13 @@ package wdec_tb_env;
       while (!source_idle()) begin
         @(posedge bus.clk);
       end
+    endtask
+
+    // Send the open lane two headers back to back while every other slot is held.
+    task automatic one_lane_open(exponent_mix mix, bit drop_second, inout int row);
+      chunk pair [$];
+      int next [2];
+      hold_other_lanes(mix, row);
 
       // Send the second header three cycles after the first, and two of its beats at once. It then
       // waits in the lane's first beat buffer for the first header's table copy, with its beats behind it.
@@ -1702,6 +1707,61 @@ package wdec_tb_env;
       clk_cycles(100);
       sink_stop = 1'b0;
       wait_drained(8000, "two headers back to back in one lane");
+    endtask
+
+    // queue beats of one chunk for the source in this order
+    function automatic void queue_beats(chunk c, int first, int final_beat);
+      for (int position = first; position <= final_beat; position++) begin
+        ordered_chunk.push_back(c);
+        ordered_position.push_back(position);
+      end
+    endfunction
+
+    // Drop the open lane's first chunk on its fourth raw beat after the exponent stream, with a whole second
+    // packet sent between its header and its other beats. Its slot is then the only free one in the block,
+    // so a third chunk sent at once reopens it while the lane may still be writing the raw beat ahead of
+    // the ABORT. The third chunk must deliver all its words.
+    task automatic reopen_after_drop(exponent_mix mix, inout int row);
+      chunk dropped;
+      chunk beside;
+      chunk reopened;
+      int final_beat;
+      hold_other_lanes(mix, row);
+
+      // cut the first chunk after its fourth raw beat past the exponent stream
+      dropped = make_chunk(mix, 0, 16'hE000);
+      final_beat = 2 * dropped.exponent_beats + 4;
+      if (final_beat >= dropped.beat.size() - 1) begin
+        $fatal(1, "bench: %s has no fourth raw beat after its exponent stream", dropped.name());
+      end
+      dropped.label = $sformatf("TLAST on beat %0d", final_beat);
+      dropped.beat = dropped.beat[0:final_beat];
+      dropped.last = dropped.last[0:final_beat];
+      dropped.last[final_beat] = 1'b1;
+      dropped.predict(table_valid_model);
+      if (dropped.error_bit != ERR_EARLY_TLAST) begin
+        $fatal(1, "bench: %s reads as error bit %0d", dropped.name(), dropped.error_bit);
+      end
+      beside = make_chunk(mix, 0, row);
+      beside.label = "beside a drop";
+      reopened = make_chunk(mix, 0, row + WORDS);
+      reopened.label = "in the slot of a drop";
+      row += 2 * WORDS;
+      dropped.tid = 0;
+      beside.tid = 1;
+      reopened.tid = 2;
+
+      // send the beats in this order, the third header as soon as the drop returns its credit
+      queue_beats(dropped, 0, 0);
+      queue_beats(beside, 0, beside.beat.size() - 1);
+      queue_beats(dropped, 1, final_beat);
+      queue_beats(reopened, 0, reopened.beat.size() - 1);
+      while (!source_idle()) begin
+        @(posedge bus.clk);
+      end
+      clk_cycles(100);
+      sink_stop = 1'b0;
+      wait_drained(8000, "a chunk in the slot of a drop");
     endtask
 
     task automatic error_case(chunk bad, logic [31:0] bits, exponent_mix mix, int row);
@@ -1870,6 +1930,12 @@ package wdec_tb_env;
         note(i % 2 == 1 ? "errors: a header and a chunk dropped on beat 3 back to back into one lane, every other slot held"
                         : "errors: two headers back to back into one lane, every other slot held");
         one_lane_open(mix, i % 2 == 1, row);
+      end
+
+      // reopen the slot of a drop at once in each lane
+      for (int i = 0; i < LANES; i++) begin
+        note("errors: a chunk dropped among its raw beats, and its slot reopened at once, every other slot held");
+        reopen_after_drop(mix, row);
       end
 
       // drop a chunk in slot 0 of every lane
