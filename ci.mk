@@ -9,10 +9,10 @@ ci-unit:
 	python3 -m unittest discover -s tests -v
 	python3 scripts/test_check_floorplan.py
 
-# Testbench, design description, locked limits and mutants at both levels
+# Testbench, its coverage, design description, locked limits and mutants at both levels
 ci-bench:
-	signoff run signoff/wdec_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j $(THREADS)
-	signoff run signoff/wdec_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane -j $(THREADS)
+	signoff run signoff/wdec_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(THREADS)
+	signoff run signoff/wdec_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane -j $(THREADS)
 
 # Constraints and taps of the placed lane, and constraints of the top's netlist. The top is
 # synthesized here with the lane as a bare black box, so that this check needs no routed lane.
