@@ -75,28 +75,44 @@ check-reset-x: $(CELL_MODELS)
 	python3 scripts/reset_x.py $(CHECKS)/reset_x/outputs.txt --result $(RESULTS)/reset-x.txt \
 	    --log $(CHECKS)/reset_x/sim.log
 
-# Flat timing of the routed top with the routed lanes, each with its extracted parasitics by corner
+# Flat timing of the routed top with the routed lanes, each with its extracted parasitics by corner.
+# Every mode and corner gets a session of its own, as in sign-off: the constraints place the port
+# budgets at the mean clock arrival, which mixes corners where several are loaded.
 FLAT_LANE_NETLIST ?= $(LANE)/final/wdec_lane.v
 FLAT_TOP_NETLIST ?= $(TOP)/final/wdec_top.v
 FLAT_LANE_SPEF_SLOW ?= $(LANE)/final/wdec_lane_SS.spef
 FLAT_LANE_SPEF_FAST ?= $(LANE)/final/wdec_lane_FF.spef
 FLAT_TOP_SPEF_SLOW ?= $(TOP)/final/wdec_top_SS.spef
 FLAT_TOP_SPEF_FAST ?= $(TOP)/final/wdec_top_FF.spef
-flat_env = FLOW_DIR=$(CURDIR)/flow TOP_MODULE=wdec_top LANE_MODULE=wdec_lane \
-    SDC_FILE=$(CURDIR)/constraints/wdec_top_func.sdc REPORT=$(1)/report.txt
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_WATCH ?=
+
+# Settings of one session: folder, mode, corner
+flat_env = FLOW_DIR=$(CURDIR)/flow TOP_MODULE=wdec_top LANE_MODULE=wdec_lane MODE=$(2) CORNER=$(3) \
+    SDC_FILE=$(CURDIR)/constraints/wdec_top_$(2).sdc REPORT=$(1)/report.txt WATCH_PINS=$(FLAT_WATCH)
+flat_upper = $(if $(filter slow,$(1)),SLOW,FAST)
+
+# One session on the final layouts: folder, mode, corner
+define flat_session
+mkdir -p $(1) && $(call layout_session,scripts/flat_timing.tcl,$(call flat_env,$(1),$(2),$(3)) \
+    TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+    TOP_SPEF=$(FLAT_TOP_SPEF_$(call flat_upper,$(3))) LANE_SPEF=$(FLAT_LANE_SPEF_$(call flat_upper,$(3))), \
+    $(1)/session.log) || true;
+endef
+flat_folders = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(1)/$(mode)_$(corner)))
 
 check-flat-timing:
-	rm -rf $(CHECKS)/flat_timing $(RESULTS)/flat-timing.txt && mkdir -p $(CHECKS)/flat_timing $(RESULTS)
-	$(call layout_session,scripts/flat_timing.tcl,$(call flat_env,$(CHECKS)/flat_timing) \
-	    TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
-	    TOP_SPEF_SLOW=$(FLAT_TOP_SPEF_SLOW) TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST) \
-	    LANE_SPEF_SLOW=$(FLAT_LANE_SPEF_SLOW) LANE_SPEF_FAST=$(FLAT_LANE_SPEF_FAST), \
-	    $(CHECKS)/flat_timing/session.log) || true
-	python3 scripts/flat_timing.py $(CHECKS)/flat_timing/report.txt --max-insertion $(INSERTION_PS) \
-	    --max-skew $(SKEW_PS) --result $(RESULTS)/flat-timing.txt --log $(CHECKS)/flat_timing/session.log
+	rm -rf $(CHECKS)/flat_timing $(RESULTS)/flat-timing.txt && mkdir -p $(RESULTS)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	    $(call flat_session,$(CHECKS)/flat_timing/$(mode)_$(corner),$(mode),$(corner))))
+	python3 scripts/flat_timing.py $(addsuffix /report.txt,$(call flat_folders,$(CHECKS)/flat_timing)) \
+	    --modes $(FLAT_MODES) --max-insertion $(INSERTION_PS) --max-skew $(SKEW_PS) \
+	    $(if $(FLAT_WATCH),--watch $(FLAT_WATCH)) --result $(RESULTS)/flat-timing.txt \
+	    $(addprefix --log ,$(addsuffix /session.log,$(call flat_folders,$(CHECKS)/flat_timing)))
 
-# The same session on the placed levels, with ideal clocks and wires estimated from the placement.
-# One estimate stands for both corners.
+# The functional session on the placed levels, with ideal clocks and wires estimated from the
+# placement. One estimate stands for both corners.
 check-flat-timing-smoke:
 	rm -rf $(CHECKS)/flat_smoke && mkdir -p $(CHECKS)/flat_smoke
 	$(call layout_session,scripts/estimate_spef.tcl,FLOW_DIR=$(CURDIR)/flow ODB_FILE=$(LANE)/6_place.odb \
@@ -104,13 +120,14 @@ check-flat-timing-smoke:
 	$(call layout_session,scripts/estimate_spef.tcl,FLOW_DIR=$(CURDIR)/flow ODB_FILE=$(TOP)/6_place.odb \
 	    BLOCK_LIBS=$(LANE)/views/wdec_lane_SS.lib SPEF_FILE=$(CHECKS)/flat_smoke/wdec_top.spef, \
 	    $(CHECKS)/flat_smoke/top_spef.log)
-	$(call layout_session,scripts/flat_timing.tcl,$(call flat_env,$(CHECKS)/flat_smoke) IDEAL_CLOCKS=1 \
-	    TOP_NETLIST=$(TOP)/6_place.v LANE_NETLIST=$(LANE)/6_place.v \
-	    TOP_SPEF_SLOW=$(CHECKS)/flat_smoke/wdec_top.spef TOP_SPEF_FAST=$(CHECKS)/flat_smoke/wdec_top.spef \
-	    LANE_SPEF_SLOW=$(CHECKS)/flat_smoke/wdec_lane.spef LANE_SPEF_FAST=$(CHECKS)/flat_smoke/wdec_lane.spef, \
-	    $(CHECKS)/flat_smoke/session.log) || true
-	python3 scripts/flat_timing.py $(CHECKS)/flat_smoke/report.txt --ideal-clocks --name flat-timing-smoke \
-	    --result $(CHECKS)/flat_smoke/result.txt --log $(CHECKS)/flat_smoke/session.log
+	$(foreach corner,$(FLAT_CORNERS),mkdir -p $(CHECKS)/flat_smoke/func_$(corner) && \
+	    $(call layout_session,scripts/flat_timing.tcl,$(call flat_env,$(CHECKS)/flat_smoke/func_$(corner),func,$(corner)) \
+	    IDEAL_CLOCKS=1 TOP_NETLIST=$(TOP)/6_place.v LANE_NETLIST=$(LANE)/6_place.v \
+	    TOP_SPEF=$(CHECKS)/flat_smoke/wdec_top.spef LANE_SPEF=$(CHECKS)/flat_smoke/wdec_lane.spef, \
+	    $(CHECKS)/flat_smoke/func_$(corner)/session.log) || true;)
+	python3 scripts/flat_timing.py $(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_smoke/func_$(corner)/report.txt) \
+	    --modes func --ideal-clocks --name flat-timing-smoke --result $(CHECKS)/flat_smoke/result.txt \
+	    $(foreach corner,$(FLAT_CORNERS),--log $(CHECKS)/flat_smoke/func_$(corner)/session.log)
 
 # Utilization, channels and outline from the latest layout of each level
 check-outline-lane:
