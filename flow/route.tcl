@@ -9,6 +9,7 @@ set_wire_rc -clock -layers $clock_rc_layers
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
+file delete $reports/congestion.rpt $reports/congestion_repair.rpt $reports/congestion_global.rpt
 
 # Route globally, with some of each layer held back for the detailed router
 foreach {layers adjustment} $route_adjustments {
@@ -24,6 +25,19 @@ repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 buffer_bare_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# Route every net globally once more, where the level asks for it. Incremental routing reroutes only
+# the nets that the repair changed, and around the top's hold buffers in the spine it left two gcell
+# edges one track over the capacity held back (top-route-17), where a full route left one.
+if {$reroute_after_repair} {
+    global_route -congestion_report_file $reports/congestion_repair.rpt -verbose
+}
+
+# Keep the global route's congestion report, since the incremental routes of later repairs write
+# the same file. The router writes none where no gcell edge is over capacity.
+if {[file exists $reports/congestion_repair.rpt]} {
+    file copy $reports/congestion_repair.rpt $reports/congestion_global.rpt
+}
 
 # Time the global routes at each corner
 estimate_parasitics -global_routing

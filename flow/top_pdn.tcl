@@ -44,7 +44,36 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -macro -cells $lane_master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
+# Keep the M7 straps out of a band along each lane's pin edge. The lanes' pins sit there on M3
+# and M5, densest about the lane's centre line (clk among them), and with a supply pair over that
+# line the global router found the gcell edges into the pins short of free tracks (top-route-16).
+# The band is held by a blockage on M7 while the grid is built, and the blockage is taken away
+# after, so that signal wires can use it. The straps keep their vias to M8 on both sides of it,
+# and the lanes' lowest M6 supply pins lie beyond it.
+set pin_band_outside 1.5
+set pin_band_inside 1.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set m7 [[ord::get_db_tech] findLayer M7]
+set pin_bands {}
+foreach inst [instances_of $lane_master] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set edge [$box yMin]
+        set y1 [expr {$edge - round($pin_band_outside * $dbu)}]
+        set y2 [expr {$edge + round($pin_band_inside * $dbu)}]
+    } else {
+        set edge [$box yMax]
+        set y1 [expr {$edge - round($pin_band_inside * $dbu)}]
+        set y2 [expr {$edge + round($pin_band_outside * $dbu)}]
+    }
+    lappend pin_bands [odb::dbObstruction_create [ord::get_db_block] $m7 [$box xMin] $y1 [$box xMax] $y2]
+}
+
 pdngen
+
+foreach band $pin_bands {
+    odb::dbObstruction_destroy $band
+}
 
 # Check both supplies
 check_power_grid -net VDD -floorplanning

@@ -68,6 +68,7 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set route_adjustments {M2-M6 0.25}
 set route_bottom_layer M1
 set route_iterations 64
+set reroute_after_repair 0
 # Setup repair on the routed lane may take out buffers
 set routed_buffer_removal 1
 

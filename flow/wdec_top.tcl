@@ -76,10 +76,12 @@ set clock_trunk_levels 1
 set sram_clock_buffer ""
 
 # Timing repair after the tree
-# Hold is repaired only where it is missed, to 3 ps: the repair's default, which also pads ends that
+# Hold is repaired only where it is missed, to 6 ps: the repair's default, which also pads ends that
 # meet hold narrowly and aims past the margin, spent 14.8% of the cell area on hold buffers
-# (top-route-6 trial), against 6.1% for this way (top-route-7 trial).
-set hold_margin 3
+# (top-route-6 trial), against 6.1% for this way (top-route-7 trial). Sign-off's extraction reads
+# the top's scan hops 0.7 to 2.4 ps thinner than the flow's (flat-2), and a margin of 3 ps left
+# +0.6 ps in sign-off (top-route-18).
+set hold_margin 6
 set hold_repair_missed_only 1
 # The clocked inputs get 25 ps more hold than the SDC asks in the flow: flat timing of the whole
 # block counts their budget from a mean clock arrival 19 to 24 ps earlier. With the stream inputs
@@ -95,6 +97,7 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set route_adjustments {M2-M7 0.25 M2 0.10 M4 0.10 M6 0.10}
 set route_bottom_layer M1
 set route_iterations 64
+set reroute_after_repair 1
 # Setup repair on the routed top takes out no buffer, so that no port loses its port buffer there
 set routed_buffer_removal 0
 
