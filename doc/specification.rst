@@ -412,6 +412,13 @@ With single 1.6 um M8 and M9 straps every 25 um and M7 straps 10.8 um apart, tha
 check found 8.4% of drop at the top (run record signoff-2): most of it lay in the
 first microns of M9 and M8 from each bump, and along the lanes' M6 pins.
 
+The M7 straps stop short of a band along each lane's pin edge, from 1.5 um outside
+the lane to 1.0 um inside it. The lane's pins are densest about its centre line,
+where the supply pair stands, and with the straps across them the global router
+found the gcell edges into those pins short of tracks (run record top-route-3).
+The lane's lowest M6 supply pins lie beyond the band, and each strap keeps its vias
+to M8 on both sides of it.
+
 The requirement of 3% static IR drop per rail is shared between the levels, because
 their drops add. The lane gets 1.0% (6.3 mV at 0.63 V) and the top 2.0% (12.6 mV).
 Each macro is taken to draw 3 mW.
@@ -533,10 +540,12 @@ and each lane input and output goes straight to or from a flop at the lane's edg
 
 The hold-fix budget must cover input padding. Stream inputs are timed with a
 minimum input delay of 0 ps and need about 40 ps each. At the top the flow repairs
-hold only where it is missed, to 3 ps, and pads the clocked inputs 25 ps beyond
-the SDC: the SDC counts their budget from the mean clock arrival of the top's own
-registers, which lies 19 to 24 ps after that of the whole block, lanes included,
-which flat timing uses (run record top-route-2). Each SRAM input needs about
+hold only where it is missed, to 6 ps, and pads the clocked inputs 25 ps beyond
+the SDC. The margin covers the sign-off extraction, which reads the top's scan hops
+up to 2.4 ps thinner than the flow's (run record flat-2). The padding is needed
+because the SDC counts the inputs' budget from the mean clock arrival of the top's
+own registers, which lies 19 to 24 ps after that of the whole block, lanes
+included, which flat timing uses (run record top-route-2). Each SRAM input needs about
 55 ps, which is about two BUFx2 (0.073 um² each) at the fast corner. A lane has
 5 x 73 = 365 macro inputs, so its padding comes to about 53 um², or 1.1% of its
 synthesized cell area.

@@ -32,4 +32,9 @@ top-route-12,wdec_top,final,0.0,0.0,3.2,5,0,5347,-,-,runs/signoff-2.rst
 top-route-13,wdec_top,final,0.0,0.0,3.1,4,0,5301,-,-,runs/signoff-2.rst
 top-route-14,wdec_top,final,0.0,0.0,3.2,3,0,5449,-,-,runs/signoff-2.rst
 top-route-15,wdec_top,final,0.0,0.0,3.1,3,0,5531,-,-,runs/signoff-2.rst
-top-route-16,wdec_top,final,0.0,0.0,3.1,4,0,5343,-,-,runs/signoff-2.rst
+top-route-16,wdec_top,final,0.0,0.0,3.1,3,0,5343,-,-,runs/top-route-3.rst
+top-route-17,wdec_top,final,0.0,0.0,3.2,2,0,5621,-,-,runs/top-route-3.rst
+top-route-18,wdec_top,global route,-,-,-,1,-,-,-,-,runs/top-route-3.rst
+top-route-19,wdec_top,final,0.0,0.0,3.1,1,0,5600,-,-,runs/top-route-3.rst
+top-route-20,wdec_top,clock tree,-2.2,-,-,-,-,-,-,-,runs/top-route-3.rst
+top-route-21,wdec_top,final,0.0,0.0,6.1,0,0,5638,-,-,runs/top-route-3.rst
