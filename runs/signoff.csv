@@ -33,16 +33,16 @@ wdec_top,bench_throughput_pct,101.5
 wdec_top,bench_uniform3_throughput_pct,100
 wdec_top,bench_uniform5_throughput_pct,100
 wdec_top,bench_uniform7_throughput_pct,100
-wdec_top,cell_area_um2,5133.55
+wdec_top,cell_area_um2,5428.57
 wdec_top,core_area_um2,167228
 wdec_top,die_area_um2,171168
 wdec_top,excepted_endpoints,2596
 wdec_top,exceptions,14
-wdec_top,hold_slack_ns,0.001692
+wdec_top,hold_slack_ns,0.003395
 wdec_top,max_delays_ns,0.909
 wdec_top,period_ns,0.909
-wdec_top,power_mw,245.076
-wdec_top,setup_slack_ns,0.068582
+wdec_top,power_mw,246.043
+wdec_top,setup_slack_ns,0.032526
 wdec_top,synth_cells,20083
 wdec_top,timed_endpoints,37344
-wdec_top,wire_length_um,868224
+wdec_top,wire_length_um,874558
