@@ -144,13 +144,20 @@ $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
+# Cell usage of the final netlist, with the clock tree and the repair and hold buffers
+$(BUILD)/$(1)/views/$(1)_cells.rpt: $(BUILD)/$(1)/final/$(1).def scripts/cell_usage.py scripts/cell_list.py $$(DONT_USE)
+	mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	python3 scripts/cell_usage.py $(BUILD)/$(1)/final/$(1).v --dont-use $(DONT_USE) $(if $(3),--blackbox $(3)) \
+	    $$(if $$(HOLD_PATTERN),--hold-pattern '$$(HOLD_PATTERN)') $$(if $$(RUN),--run $$(RUN)) --report $$@ \
+	    > $(BUILD)/$(1)/logs/cells.log
+
 $(2)-synth: $(BUILD)/$(1)/synth/$(1).v
 $(2)-place: $(BUILD)/$(1)/6_place.odb
 $(2)-route: $(BUILD)/$(1)/final/$(1).def
 $(2)-gds: $(BUILD)/$(1)/final/$(1).gds
 $(2)-views: $(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
 	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef) \
-	$(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+	$(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc) $(BUILD)/$(1)/views/$(1)_cells.rpt
 $(2)-image: $(BUILD)/$(1)/images/$(1).png
 $(2)-check: $(BUILD)/$(1)/reports/floorplan.json
 	python3 scripts/check_floorplan.py $$< flow/$(1).tcl signoff/$(1).limits.toml
