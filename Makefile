@@ -144,6 +144,11 @@ $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
+# Pin list and port summary of the abstract
+$(BUILD)/$(1)/views/$(1)_pins.csv: $(BUILD)/$(1)/views/$(1).lef scripts/pin_map.py
+	python3 scripts/pin_map.py $$< $(1) --csv $$@ --summary $(BUILD)/$(1)/views/$(1)_pins.txt \
+	    $$(if $$(RUN),--run $$(RUN)) > $(BUILD)/$(1)/logs/pins.log
+
 # Cell usage of the final netlist, with the clock tree and the repair and hold buffers
 $(BUILD)/$(1)/views/$(1)_cells.rpt: $(BUILD)/$(1)/final/$(1).def scripts/cell_usage.py scripts/cell_list.py $$(DONT_USE)
 	mkdir -p $$(@D) $(BUILD)/$(1)/logs
@@ -157,7 +162,8 @@ $(2)-route: $(BUILD)/$(1)/final/$(1).def
 $(2)-gds: $(BUILD)/$(1)/final/$(1).gds
 $(2)-views: $(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
 	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef) \
-	$(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc) $(BUILD)/$(1)/views/$(1)_cells.rpt
+	$(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc) $(BUILD)/$(1)/views/$(1)_cells.rpt \
+	$(BUILD)/$(1)/views/$(1)_pins.csv
 $(2)-image: $(BUILD)/$(1)/images/$(1).png
 $(2)-check: $(BUILD)/$(1)/reports/floorplan.json
 	python3 scripts/check_floorplan.py $$< flow/$(1).tcl signoff/$(1).limits.toml
