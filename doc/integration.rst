@@ -2,20 +2,64 @@
 WDEC integration
 ================
 
-WDEC is delivered as the hardened top level ``wdec_top``, which contains
-``NUM_LANES`` placed copies of the lane partition ``wdec_lane``. You place it where
-the fetch unit's stream arrives at the west edge and the weight buffer takes the
-output at the east edge, with the clock entering at the southwest corner. The ports,
-registers and stream format are specified in *WDEC interface*, and the floorplan and
-clocking in *WDEC specification*.
+WDEC is delivered as the hardened top level ``wdec_top``, which contains six placed
+copies of the lane partition ``wdec_lane`` and 30 SRAM macros (``fakeram7_128x64``, five
+in each lane). You place it where the fetch unit's stream arrives at the west edge and
+the weight buffer takes the output at the east edge, with the clock entering at the
+south-west corner. The ports, registers and stream format are specified in *WDEC
+interface*, and the floorplan, clocking and budgets in *WDEC specification*.
+
+The figures below come from the clean-checkout sign-off runs lane-full-6 and top-full-9
+and the project's checks on the same layouts (lane-route-3 and top-route-21), which the run
+record signoff-3 describes.
+
+
+Views
+-----
+
+``make views`` builds the hand-off views of each level in ``build/<level>/views/``. For
+the chip you need those of ``wdec_top``. The lane's views are what the top was built and
+signed off on, and you need them only to rebuild the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - Layout with the standard cells, the SRAMs and, at the top, the lanes merged in
+   * - ``<level>.lef``
+     - Abstract with the signal pins, the supply pins and the obstructions
+   * - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models at the slow (0.63 V, 100 C), typical (0.70 V, 25 C) and fast
+       (0.77 V, 0 C) corners. Each corner is written in a session of its own from the
+       routed design and its own extraction.
+   * - ``<level>.v``
+     - Final gate-level netlist with the scan chains stitched, the clock tree and all
+       repair and hold buffers
+   * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of the routed design at each corner
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - Constraints of the two modes (see `Port timing`_ and `Scan`_)
+   * - ``<level>_cells.rpt``
+     - Cell usage of the final netlist by cell, Vt flavour and origin (clock tree,
+       setup, slew and hold repair, port buffers), with the SLVT and hold-fix shares
+       and the count of banned cells
+   * - ``<level>_pins.csv``, ``<level>_pins.txt``
+     - Every pin of the abstract with its edge, layer and position, and a summary by
+       port
+
+The cell-usage reports of the release are kept in ``runs/cells-wdec_lane.rpt`` and
+``runs/cells-wdec_top.rpt``.
 
 
 Instantiation
 -------------
 
 Instantiate the top without a parameter override. ``NUM_LANES`` defaults to the
-value in the package ``wdec_pkg``, which is 6, and the delivered views are built for
-that value. The scan buses are ``5 x NUM_LANES + 5`` bits wide (35 at six lanes).
+value in the package ``wdec_pkg``, which is 6, and the views are built for that
+value. The scan buses are ``5 x NUM_LANES + 5`` bits wide (35 at six lanes).
 
 .. code-block:: systemverilog
 
@@ -51,18 +95,252 @@ that value. The scan buses are ``5 x NUM_LANES + 5`` bits wide (35 at six lanes)
    );
 
 
-Clocks and resets
------------------
+Floorplan
+---------
 
-``clk`` runs at 909 ps in the functional mode and ``pclk`` at 10 ns. The two are
-asynchronous, and you need no phase relation between them. The block's clock tree
-has an insertion delay of up to 595 ps at the slow corner from the ``clk`` port. The
-Liberty view carries it, and you balance the chip's clock tree to the block's mean
-register arrival rather than to the port.
+The die is 654.912 x 261.36 um (171,168 um², 2.51:1). The six lanes, each
+155.52 x 103.68 um, stand in three columns and two rows about a horizontal spine. The
+upper row is placed as drawn (``N``) and the lower row mirrored about the x axis
+(``FS``), so that every lane faces the spine with its pin edge. Origins are in um from
+the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Lane
+     - Column
+     - Row
+     - Origin (x, y)
+     - Orientation
+   * - ``u_lane[0]``
+     - 0
+     - upper
+     - 82.368, 153.36
+     - N
+   * - ``u_lane[1]``
+     - 0
+     - lower
+     - 82.368, 2.16
+     - FS
+   * - ``u_lane[2]``
+     - 1
+     - upper
+     - 249.696, 153.36
+     - N
+   * - ``u_lane[3]``
+     - 1
+     - lower
+     - 249.696, 2.16
+     - FS
+   * - ``u_lane[4]``
+     - 2
+     - upper
+     - 417.168, 153.36
+     - N
+   * - ``u_lane[5]``
+     - 2
+     - lower
+     - 417.168, 2.16
+     - FS
+
+The spine runs from y = 105.84 to 153.36 um (47.52 um) over the whole width and holds the
+top's logic: the input stage and dispatcher, one broadcast, merge and return stage per
+column, the APB register file and the output stage. The channels between lane columns
+are 11.81 and 11.95 um wide and carry only the M7 power straps and top signal wires over
+filler rows.
+
+The two ends of the die beyond the lanes are nearly empty:
+
+* The west end (x = 0 to 82.4 um) holds the ``clk`` reset synchronizer in an 8.64 um
+  fence at the south-west corner of the core, next to ``rst_n``, the root and trunk of
+  the ``clk`` tree running north on M7, and the stream's wires into the spine. Its rows
+  above and below the spine hold tap and filler cells only.
+* The east end (x = 572.7 to 654.9 um) holds the output stage (about 1,500 cells) in
+  the spine. Its rows above and below hold filler only.
+
+The ends are kept so that the spine's end stages sit next to the stream and output
+pins. There is no decap in the design, and the ends are not free for your cells: the
+abstract obstructs the whole outline.
+
+Keep-outs and layers
+~~~~~~~~~~~~~~~~~~~~
+
+The top's LEF obstructs M1 to M9 over the whole outline, so you route no signal over the
+block and place none of your cells inside it. Reach each pin from outside the die edge on
+the pin's own layer. Inside the block the layers are used as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Layers
+     - Use
+   * - M1
+     - Cell pins and rails
+   * - M2 to M7
+     - Top signal routing (the clock tree on M4 to M7), and the M7 power straps
+   * - M2 to M6
+     - Lane signal routing (the lane's clock on M4 to M6, its pins on M3 and M5, its
+       supply pins on M6)
+   * - M8 and M9
+     - Power only: the block's mesh, with the supply pins on M9. Keep chip signals off
+       them over the block.
+
+The top's own wiring in top-full-9 uses 2.7 mm of M1, 188.7 mm of M2, 130.4 mm of M3,
+250.7 mm of M4, 80.6 mm of M5, 187.4 mm of M6 and 34.1 mm of M7, and none on M8 or M9.
+
+
+Pins
+----
+
+All signal pins sit on the die edge. The stream and output pins are placed by the pin
+placer across the spine's height on M4 and M6, so the bits of a bus are not in index
+order along the edge. ``<level>_pins.csv`` gives every pin's position and layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 22 32
+
+   * - Ports
+     - Edge
+     - Layers
+     - Span (um)
+     - Notes
+   * - ``s_axis_*``
+     - west
+     - M4, M6
+     - y 108.56 to 144.30
+     - ``tdata`` 292 bits on M4 and 220 on M6
+   * - ``wb_*``
+     - east
+     - M4, M6
+     - y 112.14 to 148.24
+     - ``wb_valid`` and ``wb_ready`` on M6 near y = 132.8
+   * - ``clk``, ``rst_n``
+     - south
+     - M7
+     - x 9.744 and 9.872
+     - at the south-west corner
+   * - ``pclk``, ``presetn``
+     - south
+     - M7
+     - x 187.28 and 185.36
+     -
+   * - ``apb_*``, ``irq``
+     - south
+     - M7
+     - x 164.75 to 490.13
+     - ``apb_prdata`` x 233.4 to 239.0, ``apb_pwdata`` x 188.9 to 237.2, ``irq`` x 215.95
+   * - ``scan_en``
+     - south
+     - M7
+     - x 170.90
+     -
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M7
+     - x 15.12 to 551.57
+     - each bit near the chain it feeds
+
+The supply pins VDD and VSS are M9 straps (78 and 79 shapes) across the block.
+
+
+Port timing
+-----------
+
+Each budget below is the part of the cycle that your side of the port may use: an input
+must arrive no later than the budget after the clock edge, and an output is captured by
+your register the budget before the next edge. The budgets count from the mean clock
+arrival at the block's registers, not from the clock port, so you time them against your
+own registers' clock at the same point of the chip's tree. The minimum delay is 0 ps on
+every port, and the block pads its own inputs for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Interface
+     - Ports
+     - Input delay
+     - Output delay
+   * - Stream, ``clk``
+     - ``s_axis_*``
+     - 410 ps
+     - 410 ps
+   * - Output, ``clk``
+     - ``wb_*``
+     - 365 ps
+     - 365 ps
+   * - APB, ``pclk``
+     - ``apb_*``, ``irq``
+     - 5 ns
+     - 5 ns
+   * - Test ports, ``func`` mode
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 410 ps
+     - 410 ps
+   * - All ports, ``shift`` mode
+     -
+     - 4 ns
+     - 4 ns
+
+The block's timing assumes each input driven by a ``BUFx4_ASAP7_75t_R`` and each output
+loaded with 10 fF. ``rst_n`` and ``presetn`` are asynchronous. Their wires inside the
+block are bounded to one ``clk`` period and carry no input delay.
+
+The SDC views express the budgets with a reference pin at the mean clock arrival, which
+the procedure ``at_mean_arrival`` of the sign-off command's SDC helper picks from the
+layout (``/opt/signoff/sdc.tcl``). You need that helper at that path to read the SDC
+views, or you replace the procedure by the clock's mean arrival given below.
+
+The Liberty views time every arc from the ``clk`` or ``pclk`` port, so they contain the
+block's insertion delay. Use them for the chip's timing, and the SDC views to see how the
+block itself was constrained.
+
+
+Clocks
+------
+
+``clk`` runs at 909 ps (1.1 GHz) in the ``func`` mode and ``pclk`` at 10 ns. The two are
+asynchronous, and you need no phase relation between them. Both enter at the south edge,
+``clk`` at the south-west corner. The project's flat timing check of signoff-3, which reads every lane
+with its own parasitics, gives these insertion delays from the port to the registers and
+SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 24 22
+
+   * - Clock
+     - Pins
+     - Slow corner
+     - Fast corner
+     - Mean arrival, slow / typical / fast
+   * - ``clk``
+     - 54,320
+     - 410.4 to 493.3 ps, skew 83.0 ps
+     - 258.9 to 325.1 ps, skew 66.3 ps
+     - 480.1 / 374.2 / 314.2 ps
+   * - ``pclk``
+     - 701
+     - 176.0 to 185.7 ps, skew 9.7 ps
+     - 104.0 to 110.7 ps, skew 6.7 ps
+     - 179.6 / 132.7 / 107.6 ps
+
+The mean arrival is the one that the port budgets count from, as the sign-off command
+measured it at the top's registers. Balance the chip's clock tree so that the
+registers on the other side of each port see their clock at the block's mean arrival.
+The limits are 595 ps of insertion and 100 ps of skew over the whole block at the slow
+corner.
+
+
+Resets
+------
 
 ``rst_n`` and ``presetn`` are active low and may be asserted at any time, independent
-of their clocks. Keep both clocks running while the resets are low, because the flops behind
-the reset synchronizers reset synchronously. Hold ``rst_n`` low for at least 16
+of their clocks. Keep both clocks running while the resets are low, because the flops
+behind the reset synchronizers reset synchronously. Hold ``rst_n`` low for at least 16
 ``clk`` cycles, which covers the reset pipeline through the spine to the farthest
 lane, and ``presetn`` low for at least 4 ``pclk`` cycles. The two resets may be
 released in either order. The APB port answers from the fifth rising ``pclk`` edge
@@ -79,49 +357,12 @@ block up as follows:
 4. Set ``CTRL.IRQ_ENABLE`` if you use ``irq``.
 5. Start the stream with ``2 x NUM_LANES`` (12) chunk credits.
 
-
-Port timing
------------
-
-Each budget is the part of the cycle used outside the block, counted from the mean
-clock arrival at the block's port registers. The minimum input delay is 0 ps on all
-inputs, and the block pads its inputs for hold.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 38 20 20
-
-   * - Interface
-     - Ports
-     - Input delay
-     - Output delay
-   * - Stream
-     - ``s_axis_*``
-     - 410 ps
-     - 410 ps
-   * - Output
-     - ``wb_*``
-     - 365 ps
-     - 365 ps
-   * - APB
-     - ``apb_*``, ``irq``
-     - 5 ns
-     - 5 ns
-   * - Other ports, ``func`` mode
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - 410 ps
-     - 410 ps
-   * - All ports, ``shift`` mode
-     -
-     - 4 ns
-     - 4 ns
-
-The block's timing assumes each input driven by a ``BUFx4_ASAP7_75t_R`` and each
-output loaded with 10 fF. ``rst_n`` and ``presetn`` are asynchronous inputs.
+*WDEC interface*, sections Resets and First cycle after a reset, gives what each reset
+clears and how the ports behave as it ends.
 
 
-Stream source
--------------
+Stream source and output
+------------------------
 
 The source must keep to these rules, which *WDEC interface* (sections Chunk format
 and Stream rules) states in full:
@@ -140,13 +381,9 @@ At six lanes a stream of Huffman chunks with five exponent beats each takes abou
 264 bits a cycle, and a stream of raw-exponent chunks keeps the 512-bit port busy
 77% of the time.
 
-
-Output
-------
-
-At full throughput the block makes three words in four cycles at six lanes, so the
-weight buffer must accept a word in three cycles of four on average. Words of one row
-leave in the header order of their chunks, and words of chunks that do not share a row may
+At full throughput the block makes three words in four cycles, so the weight buffer
+must accept a word in three cycles of four on average. Words of one row leave in the
+header order of their chunks, and words of chunks that do not share a row may
 interleave. ``rst_n`` drops ``wb_valid`` without a transfer, so reset the weight
 buffer's input with the block or discard the word it offered.
 
@@ -156,64 +393,122 @@ Scan
 
 The block has two modes, each with an SDC. In ``func``, ``scan_en`` is 0. In
 ``shift``, ``scan_en`` is 1 and both ``clk`` and ``pclk`` run at 100 MHz from their
-ports. ``scan_en`` is also the test enable of the clock gates, so all registers
-shift.
+ports. ``scan_en`` is also the test enable of the clock gates, so every register
+shifts. ``scan_en`` has its own buffer tree. It is timed in the ``shift`` mode only,
+because there are no capture-mode constraints, so you must run capture cycles at the
+shift rate.
 
-Each chain holds the flops of one clock domain, at most about 2,500. Chain ``j`` of
-lane ``k`` is bit ``5k + j`` of ``scan_in`` and ``scan_out``. Bits
-``5 x NUM_LANES`` to ``5 x NUM_LANES + 3`` are the top's ``clk`` chains and bit
-``5 x NUM_LANES + 4`` its ``pclk`` chain. The chains are stitched after placement,
-and the delivered netlist holds the stitched order. Only the two modes are timed, so
-run capture cycles at the shift rate.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Clock
+     - Chains
+     - Flops per chain
+   * - ``5k + j``: chain ``j`` of lane ``k``
+     - ``clk``
+     - 30
+     - 1,582 to 1,586
+   * - 30 to 33: the top's chains
+     - ``clk``
+     - 4
+     - 1,680 to 1,682
+   * - 34: the top's chain
+     - ``pclk``
+     - 1
+     - 677
+
+The 35 chains are stitched by location after placement, and the final netlist holds the
+stitched order. A full load takes 1,682 shift cycles (16.8 us at 100 MHz). The project's
+scan check shifts a pattern through every chain of the final netlists of both levels.
 
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. In the top's views the supply pins are on
-the M9 mesh, at micro-bump sites on a 50 um square pitch with VDD and VSS
-alternating. The static IR budget is 3% per rail from those bump sites to the cells,
-1.0% in the lane and 2.0% in the top, with each of the 30 macros drawing 3 mW. The
-drop from the package to the bumps is outside this budget. M8 and M9 over the block
-hold its power mesh, so keep chip signals off them.
-
-
-Views
------
-
-``make views`` builds the hand-off views of each level in ``build/<level>/views/``
-(``build/wdec_lane/views/`` and ``build/wdec_top/views/``).
+The block has one supply pair, VDD and VSS, at 0.7 V typical. The IR figures assume the
+chip's micro-bumps on a 50 um square pitch over the block, 13 columns by 5 rows with the
+first pad centred at (22.91, 30.68) um and VDD and VSS alternating like a chessboard.
+Each bump is a 16 um pad that feeds the one or two 2 um M9 straps of its own net lying
+wholly under it, at five points 3.6 um apart along each strap. If your bumps lie
+elsewhere, the IR figures below do not hold. The drop from the package to the bumps is
+outside the block's budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 40 30 30
 
-   * - View
-     - Contents
-   * - GDS
-     - layout with the standard cells and macros merged in
-   * - LEF
-     - abstract with pins, blockages and supply pins
-   * - Liberty
-     - one timing model for each corner (slow and fast)
-   * - Netlist
-     - gate-level Verilog with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed design
-   * - SDC
-     - one constraint file for each mode (``func`` and ``shift``)
-   * - Cell-usage report
-     - instance count by cell and the count of banned cells
+   * - Figure
+     - Sign-off
+     - Limit
+   * - Power at the workload, whole block
+     - 246.0 mW
+     -
+   * - Power of one lane
+     - 38.1 mW
+     -
+   * - Static IR drop in the lane
+     - 0.69%
+     - 1.0%
+   * - Static IR drop in the top, VDD / VSS
+     - 1.86% / 1.87%
+     - 2.0%
+   * - Worst sum of lane and top, one rail
+     - 2.55% (VSS)
+     - 3%
 
-The SRAM macros have a typical-only timing view, so paths through a macro, and
-figures that include one, are estimates.
+The power is taken at the typical corner over the sign-off workload (4,422.7 ns of
+simulated traffic). Of the 246.0 mW, the six lanes take 228.4 mW and the top's own logic
+about 17.6 mW, 2.5 mW of it in the clock tree. An earlier sign-off of the top, top-full-7,
+gave 245.1 mW before the top's final repair. Every SRAM is assumed to draw 3 mW.
 
 
-Status
-------
+What is an estimate
+-------------------
 
-Nothing is signed off yet. The run records so far cover placement of the lane and of
-an eight-lane top. The measured results, and the figures that still miss a target,
-are kept in the run records under ``runs/``, which ``runs/runs.csv`` lists. Check
-there which views have been built from a routed database and which checks have
-passed before you use them.
+* Timing through the SRAMs rests on their typical-only timing view, used at every
+  corner with a 10% derate (0.90 early, 1.10 late), so every figure that includes an
+  SRAM path is an estimate.
+* The top is signed off on the lane's abstracts: the lane's Liberty, LEF and GDS. The
+  project's own flat timing reads the lanes' netlists and parasitics and confirms
+  setup and hold across the boundary, but sign-off itself did not time the block flat.
+* The power and IR figures rest on the 3 mW assumed for each of the 30 SRAMs, which have
+  no power view.
+
+
+Cell list
+---------
+
+Only the yield-approved cells may be used. The list is derived at build time by
+``scripts/cell_list.py`` from the slow-corner Liberty files of the installed ASAP7 kit
+(``$FLOW_HOME/platforms/asap7/lib/NLDM``). It bans cells of a fractional drive, AOI and
+OAI cells of more than five inputs, the SRAM Vt flavour and the fake multi-bit flops, and
+approves the other LVT, RVT and SLVT logic cells. Physical-only cells (taps, filler,
+decap) have no Liberty view and are on neither list. The script writes
+``build/cells/approved.txt`` (399 cells), ``build/cells/dont_use.txt`` (436) and
+``build/cells/summary.txt``. Synthesis and every repair step use ``dont_use.txt``, and
+the cell-usage report counts banned cells in the final netlist (none at either level).
+
+
+Rebuilding and sign-off
+-----------------------
+
+You need the installed ASAP7 kit and flow scripts (``$FLOW_HOME``), the sign-off command
+``signoff``, OpenROAD, KLayout, Verilator, Python 3, and the synthesis, layout,
+simulation and equivalence tools that ``tools/README.rst`` names with their versions.
+The checkout must stand beside the locked limits that the sign-off's lock check compares.
+Link ``build/`` to an empty folder outside the checkout, then run:
+
+.. code-block:: sh
+
+   make views THREADS=6 RUN=<name>     # both levels from the RTL to their views
+   signoff run signoff/wdec_lane.toml --release -j 4 --out build/signoff/wdec_lane
+   signoff run signoff/wdec_top.toml --release -j 8 --out build/signoff/wdec_top
+   make checks                         # the project's own checks
+
+``make views`` builds the lane first and the top on the lane's views. At a fixed thread
+count the layouts repeat exactly, so a rebuild at ``THREADS=6`` gives the same DEF and GDS
+files as the runs above. ``make signoff`` runs
+the same steps without ``--release``. Only SIGNOFF PASS from the sign-off command counts
+as signed off.
