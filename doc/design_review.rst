@@ -88,8 +88,8 @@ not exist yet is marked open.
      - Credits bound the open chunks to the free slots (12 slots for 8 streams).
        The six-lane top extends the spine about 80 um past the lanes at each end.
      - ``NUM_LANES`` is now 6 (``runs/sizing-1.rst``), and the whole testbench
-       runs at six lanes. The six-lane floorplan is open until the top is placed
-       at six lanes.
+       runs at six lanes. The six-lane top is 2.51:1 and signed off
+       (``runs/signoff-3.rst``, top-full-9).
    * - DR-9
      - medium
      - A header of 4,000 bits with TLAST on the fifth exponent beat makes the lane
@@ -117,8 +117,8 @@ not exist yet is marked open.
        registers, so insertion delay cancels. With a minimum input delay of 0 ps
        the stream inputs need about 40 ps of hold padding, which the top's hold-fix
        budget holds.
-     - open, until a sign-off run record gives the port slack with the clock tree
-       and the hold-fix area
+     - ``runs/signoff-3.rst``: top-full-9 meets every port budget at both corners,
+       and hold-fix cells are 6.4% of the top's cell area
    * - DR-12
      - medium
      - The clock trunk from the southwest corner to the farthest lane pin is about
@@ -127,7 +127,8 @@ not exist yet is marked open.
      - The trunk runs north on M7 and east on M6 under a double-width,
        double-spacing rule, and the tree is built with the clock wire RC of M6 and
        M7 (about 0.42 ps/um, 260 ps).
-     - open, until a clock tree run record gives the flat insertion and skew
+     - ``runs/signoff-3.rst``: the flat timing check gives 410.4 to 493.3 ps of
+       insertion and 83.0 ps of skew at the slow corner
    * - SR-1
      - high
      - A dropped chunk never released the later overlapping chunk that waited for

@@ -413,6 +413,8 @@ package wdec_tb_pkg;
     int next_word;
     bit word_done [WORDS];
     chunk waits_on [$];
+    chunk alternative;
+    int version;
 
     function new(int number);
       id = number;
@@ -436,6 +438,8 @@ package wdec_tb_pkg;
       complete = 0;
       complete_cycle = 0;
       next_word = 0;
+      alternative = null;
+      version = -1;
       foreach (weight[w]) begin
         weight[w] = '0;
         specified[w] = 1;
