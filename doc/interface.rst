@@ -699,14 +699,18 @@ No port accepts a transfer while the logic behind it is in reset.
      - nothing (the SRAM contents remain, but no table is valid)
    * - ``rst_n`` alone
      - The ``clk`` domain and all lanes. Chunks in flight are dropped with no
-       words and no credit pulses. ``TABLE_VALID``, the counters and the sticky
-       errors are cleared, and ``ERROR`` reads 0 after synchronization.
+       words and no credit pulses. The table-valid bits, the counters and the
+       sticky errors are cleared, and ``ERROR`` reads 0 after synchronization.
        ``s_axis_tready``, ``wb_valid`` and ``s_axis_credit`` are 0 from the first
        ``clk`` edge of the reset until the ``clk`` domain and all lanes have left
        it.
-     - The ``pclk`` domain. A command already written is carried out after the
-       ``clk`` domain leaves reset, and its busy bit stays 1 until then. New
-       commands are refused while ``STATUS.CLK_RESET`` is 1.
+     - The ``pclk`` domain. ``TABLE_VALID``, ``CHUNKS_DONE``, ``CHUNKS_DROPPED``
+       and ``WORDS_OUT`` keep the last snapshot until you take a new one. A
+       command that is busy when ``rst_n`` is asserted either took effect before
+       the reset, which then undoes it in the ``clk`` domain, or is carried out
+       after the ``clk`` domain leaves reset. Which one happens is not specified,
+       and the busy bit stays 1 until the command ends. New commands are refused
+       while ``STATUS.CLK_RESET`` is 1.
    * - ``presetn`` alone
      - The ``pclk`` domain: ``CTRL``, ``STAGE``, ``TABLE_INDEX``, the snapshot
        copies and the busy bits. ``irq`` is low. ``apb_pready`` is 0 while the
@@ -739,9 +743,13 @@ First cycle after a reset
      - Access in the first cycle after
    * - ``rst_n``
      - A stream beat offered in the first cycle after ``rst_n`` rises waits until
-       ``s_axis_tready`` rises, then transfers normally. ``wb_valid`` stays 0 until
-       the ``clk`` domain and all lanes have left reset. An APB command write is
-       refused until ``STATUS.CLK_RESET`` reads 0.
+       ``s_axis_tready`` rises, then transfers normally. ``s_axis_tready`` rises
+       at the seventh rising ``clk`` edge after ``rst_n`` rises, or at the eighth
+       if ``rst_n`` rises close to an edge, and by then every lane has left reset.
+       ``wb_valid`` stays 0 until the first word of a chunk sent after the reset,
+       and ``wb_ready`` is ignored until then. An APB command write is refused
+       until ``STATUS.CLK_RESET`` reads 0 and is carried out normally after that.
+       Other APB accesses are not affected by ``rst_n``.
    * - ``presetn``
      - An APB access begun in the first cycle after ``presetn`` rises waits
        (``apb_pready`` 0) until the fifth rising ``pclk`` edge after ``presetn``
@@ -759,33 +767,68 @@ Requests that meet
    * - Requests
      - Outcome
    * - Chunks in flight whose rows overlap
-     - Each shared row leaves in header order (see `Output order`_).
+     - A chunk that overlaps an older chunk in flight offers no word until the
+       older chunk has completed or was dropped, so each shared row leaves in
+       header order (see `Output order`_).
    * - A completion and a good header at the dispatcher in the same cycle
      - The completing chunk is still in flight for the new header. The new chunk
        records it in its wait mask, and the release one cycle later clears that
        bit.
-   * - A table load and headers in flight
+   * - A credit pulse on ``s_axis_credit`` and a header at the dispatcher
+     - The slot behind a credit is free for headers from the cycle before its
+       pulse at the latest, so a header sent with that credit never waits for a
+       slot, apart from the one cycle of the rule in `Slots`_. Each completion and
+       each drop returns exactly one credit, and returns of one cycle are queued,
+       so no credit is lost or doubled.
+   * - A good header while every slot is taken
+     - The header waits at the dispatcher until a slot is free, and the beats
+       behind it wait as well. A bad header takes no slot, so it is dropped
+       without waiting.
+   * - A table load and chunks in flight that use its index
      - Headers accepted before the TABLE beat is injected use the old contents, or
        are dropped with ``BAD_TABLE`` if the index was not valid. Headers accepted
        after it use the new contents. For a header sent while ``LOAD_BUSY`` is 1
-       the order is free.
+       the order is free. A chunk keeps the copy of the table that its header
+       took in its lane, so a load never changes a chunk that is being captured,
+       decoded or held.
    * - A TABLE beat and a header copy on one lane's table store
      - The lane handles its beats in arrival order. A header copies its table with
        the writes of all TABLE beats that reached the lane before it, and with none
        of those that came after it.
-   * - ``ERROR_CLEAR`` and an error event on the same bit
-     - The clear starts in the ``clk`` cycle in which the ``clk`` side takes the
-       request (``clear_start`` of ``wdec_status_errors``) and is applied at the
-       end of the next cycle. Error events are registered once before the sticky
-       bits, so an event whose pulse (``error_event``) is in the start cycle or
-       later survives the clear, and one a cycle earlier is cleared.
+   * - ``ERROR_CLEAR`` and an error on a bit it clears
+     - The clear acts at one ``clk`` edge, the second after the ``clk`` side has
+       taken the request, and ``CLEAR_BUSY`` falls after it. An error that sets
+       its bit at that edge or later is kept, and one that set it before is
+       cleared. For an error raised while ``CLEAR_BUSY`` is 1 the order is
+       therefore free, and an error raised after ``CLEAR_BUSY`` reads 0 is kept.
+   * - ``ERROR_CLEAR`` and an error on another bit
+     - The clear does not change the bits written as 0, so the error is kept.
    * - A command, or a write to ``STAGE`` or ``TABLE_INDEX``, while the busy bit
        that guards it is 1
-     - Refused (see `Commands`_).
+     - The write is refused with ``apb_pslverr`` (see `Commands`_). The busy bit
+       is taken in the setup phase of the write. Reads of ``STAGE`` and
+       ``TABLE_INDEX`` are not refused.
    * - Two different commands busy at once
      - Both are carried out. The order of their effects in the ``clk`` domain is
        free, so a snapshot taken while a load is busy may or may not show the new
        index as valid.
+   * - ``SNAPSHOT`` while events are counted
+     - The copies are taken at one ``clk`` edge. Events count a few cycles after
+       they occur at the ports, and a chunk counts in ``CHUNKS_DONE`` one cycle
+       after its last word counts in ``WORDS_OUT``, so a snapshot can hold that
+       word without its chunk.
+   * - An APB read and a change of the register it reads
+     - The read returns the value of its setup phase, or of the last cycle before
+       ``apb_pready`` rises if the access waits. A change at the edge that ends
+       that cycle, or later, shows in the next read. A write is seen by the
+       transfer that follows it.
+   * - ``CTRL.IRQ_ENABLE`` written in the cycle ``ERROR`` changes
+     - ``irq`` follows both one ``pclk`` cycle later, so the order does not
+       matter. It is 1 from the cycle after ``IRQ_ENABLE`` is 1 and ``ERROR`` is
+       not 0.
+   * - ``wb_ready`` low while more words are on their way
+     - The offered word holds, the following words wait inside the block in
+       order, and no word is lost.
 
 
 Lane partition
