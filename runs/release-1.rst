@@ -19,7 +19,7 @@ The two sign-off runs ran side by side. Excerpts of their reports and the checks
 Step                    Time (UTC)        Result
 ======================  ================  ==========================================================
 ``make views``          14:15 to 14:23    status 0, every view of both levels
-sign-off, lane          14:23 to 15:18    SIGNOFF PASS wdec_lane: 29 passed; not applicable: frozen,
+sign-off, lane          14:23 to 14:42    SIGNOFF PASS wdec_lane: 29 passed; not applicable: frozen,
                                           antenna, rebuilt, levels, faults
 sign-off, top           14:23 to 15:18    SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen,
                                           antenna, rebuilt, faults
