@@ -431,8 +431,10 @@ header beat and get one back for each cycle in which ``s_axis_credit`` is 1. The
 block returns a credit when a chunk completes or is dropped. Several returns in one
 cycle are queued and pulsed on consecutive cycles.
 
-A header sent without a credit is not an error. It waits, with ``s_axis_tready``
-low, until a slot is free, and so stalls all TIDs behind it.
+A header sent without a credit is not an error. A good header waits, with
+``s_axis_tready`` low, until a slot is free, and so stalls all TIDs behind it. A
+header that fails a check or carries TLAST takes no slot, so it is dropped at once
+and returns a credit like any other drop.
 
 Slots
 ~~~~~
@@ -706,11 +708,13 @@ No port accepts a transfer while the logic behind it is in reset.
        it.
      - The ``pclk`` domain. ``TABLE_VALID``, ``CHUNKS_DONE``, ``CHUNKS_DROPPED``
        and ``WORDS_OUT`` keep the last snapshot until you take a new one. A
-       command that is busy when ``rst_n`` is asserted either took effect before
-       the reset, which then undoes it in the ``clk`` domain, or is carried out
-       after the ``clk`` domain leaves reset. Which one happens is not specified,
-       and the busy bit stays 1 until the command ends. New commands are refused
-       while ``STATUS.CLK_RESET`` is 1.
+       command that is busy when ``rst_n`` is asserted takes effect before the
+       reset (which then undoes it in the ``clk`` domain), after the ``clk``
+       domain leaves reset, or both. Which one happens is not specified, and the
+       busy bit stays 1 until the command ends. A table load cut short in this way
+       can leave its index not valid, so you load it again, and a snapshot cut
+       short can copy the counters from before or after the reset, so you take
+       another. New commands are refused while ``STATUS.CLK_RESET`` is 1.
    * - ``presetn`` alone
      - The ``pclk`` domain: ``CTRL``, ``STAGE``, ``TABLE_INDEX``, the snapshot
        copies and the busy bits. ``irq`` is low. ``apb_pready`` is 0 while the
@@ -723,8 +727,9 @@ block, and start each TID again with a header, because the block has dropped the
 packets it held.
 
 A ``presetn`` during a table load cancels the load unless the dispatcher has already
-accepted the injection. A cancelled load writes nothing and leaves ``TABLE_VALID``
-as it was. An accepted load still injects its TABLE beat with the index copied at
+requested the injection, which it does in the cycle before it injects the TABLE
+beat. A cancelled load writes nothing and leaves ``TABLE_VALID`` as it was. A load
+whose injection was requested still injects its TABLE beat with the index copied at
 the start of the load, but part of its data may already be reset, and
 ``TABLE_VALID[index]`` is set. Only that index can be spoiled, so you must load it
 again. Whether a snapshot or an error clear cut short by ``presetn`` takes effect in
@@ -754,7 +759,8 @@ First cycle after a reset
      - An APB access begun in the first cycle after ``presetn`` rises waits
        (``apb_pready`` 0) until the fifth rising ``pclk`` edge after ``presetn``
        rises, then completes normally. By then the synchronizers have refilled, so
-       ``STATUS.CLK_RESET`` and ``ERROR`` show the ``clk`` domain's state.
+       ``STATUS.CLK_RESET`` and ``ERROR`` show the ``clk`` domain's state. The
+       stream and output ports are not affected by ``presetn``.
 
 
 Requests that meet
@@ -813,10 +819,12 @@ Requests that meet
        free, so a snapshot taken while a load is busy may or may not show the new
        index as valid.
    * - ``SNAPSHOT`` while events are counted
-     - The copies are taken at one ``clk`` edge. Events count a few cycles after
-       they occur at the ports, and a chunk counts in ``CHUNKS_DONE`` one cycle
-       after its last word counts in ``WORDS_OUT``, so a snapshot can hold that
-       word without its chunk.
+     - The copies are taken at one ``clk`` edge. A word counts in ``WORDS_OUT``
+       from the sixth ``clk`` cycle after the cycle in which it transfers, and its
+       chunk counts in ``CHUNKS_DONE`` one cycle later, so a snapshot can hold
+       that word without its chunk. A drop counts in ``CHUNKS_DROPPED`` from the
+       fourth cycle after the beat that decides it transfers at the port, or later
+       if that beat waits inside the block.
    * - An APB read and a change of the register it reads
      - The read returns the value of its setup phase, or of the last cycle before
        ``apb_pready`` rises if the access waits. A change at the edge that ends
@@ -829,6 +837,15 @@ Requests that meet
    * - ``wb_ready`` low while more words are on their way
      - The offered word holds, the following words wait inside the block in
        order, and no word is lost.
+   * - ``rst_n`` asserted while a beat or a word is offered
+     - The port outputs keep their values until the first ``clk`` edge of the
+       reset. A beat or a word whose handshake completes at that edge has
+       transferred. The beat is lost with its packet, and the word is the last one
+       before the reset.
+   * - ``presetn`` asserted in the access phase of an APB transfer
+     - ``apb_pready`` is still 1 at the first ``pclk`` edge of the reset, so the
+       transfer completes there with the response decided in its setup phase. A
+       read returns its data, but a write has no effect and starts no command.
 
 
 Lane partition
