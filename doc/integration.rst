@@ -384,8 +384,9 @@ At six lanes a stream of Huffman chunks with five exponent beats each takes abou
 At full throughput the block makes three words in four cycles, so the weight buffer
 must accept a word in three cycles of four on average. Words of one row leave in the
 header order of their chunks, and words of chunks that do not share a row may
-interleave. ``rst_n`` drops ``wb_valid`` without a transfer, so reset the weight
-buffer's input with the block or discard the word it offered.
+interleave. A word whose handshake completes at the first ``clk`` edge of ``rst_n``
+has transferred. After that edge ``wb_valid`` is 0, and a word that was offered but not
+taken is lost, so reset the weight buffer's input with the block.
 
 
 Scan
