@@ -646,7 +646,8 @@ Commands
 
 A command crosses to ``clk`` by a four-phase request and acknowledge handshake with
 its data held stable. Its busy bit in ``STATUS`` is 1 from the write until the
-handshake ends. A command write is refused while its busy bit is 1 or while
+handshake ends. `Commands across a reset`_ gives how a reset of one domain alone
+ends a busy command. A command write is refused while its busy bit is 1 or while
 ``STATUS.CLK_RESET`` is 1. Writing 0 to the command bit, or a mask of 0 to
 ``ERROR_CLEAR``, is accepted and does nothing, even while the busy bit or
 ``STATUS.CLK_RESET`` is 1.
@@ -708,17 +709,13 @@ No port accepts a transfer while the logic behind it is in reset.
        it.
      - The ``pclk`` domain. ``TABLE_VALID``, ``CHUNKS_DONE``, ``CHUNKS_DROPPED``
        and ``WORDS_OUT`` keep the last snapshot until you take a new one. A
-       command that is busy when ``rst_n`` is asserted takes effect before the
-       reset (which then undoes it in the ``clk`` domain), after the ``clk``
-       domain leaves reset, or both. Which one happens is not specified, and the
-       busy bit stays 1 until the command ends. A table load cut short in this way
-       can leave its index not valid, so you load it again, and a snapshot cut
-       short can copy the counters from before or after the reset, so you take
-       another. New commands are refused while ``STATUS.CLK_RESET`` is 1.
+       command that is busy when ``rst_n`` is asserted ends as `Commands across a
+       reset`_ gives. New commands are refused while ``STATUS.CLK_RESET`` is 1.
    * - ``presetn`` alone
-     - The ``pclk`` domain: ``CTRL``, ``STAGE``, ``TABLE_INDEX``, the snapshot
-       copies and the busy bits. ``irq`` is low. ``apb_pready`` is 0 while the
-       domain is in reset.
+     - The ``pclk`` domain: ``CTRL``, the snapshot copies and the busy bits at the
+       first rising ``pclk`` edge of the reset, and ``STAGE``, ``TABLE_INDEX`` and
+       the held clear mask at the second. ``irq`` is low. ``apb_pready`` is 0 while
+       the domain is in reset.
      - The ``clk`` domain runs on. Its errors, counters and table-valid bits are
        kept, and they show again in ``ERROR`` and at the next snapshot.
 
@@ -726,16 +723,66 @@ After ``rst_n`` alone the source must reset its credit count to ``2N`` with the
 block, and start each TID again with a header, because the block has dropped the
 packets it held.
 
-A ``presetn`` during a table load cancels the load unless the dispatcher has already
-requested the injection, which it does in the cycle before it injects the TABLE
-beat. A cancelled load writes nothing and leaves ``TABLE_VALID`` as it was. A load
-whose injection was requested still injects its TABLE beat with the index copied at
-the start of the load, but part of its data may already be reset, and
-``TABLE_VALID[index]`` is set. Only that index can be spoiled, so you must load it
-again. Whether a snapshot or an error clear cut short by ``presetn`` takes effect in
-the ``clk`` domain is not specified.
+The minimum reset widths are given in *WDEC integration*, section Resets.
 
-The minimum reset widths are given in *WDEC integration*, section Clocks and resets.
+Commands across a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A command's data is never taken while it can change, so a reset of one domain alone
+ends a busy command in one of the ways below, and the registers tell you which.
+
+After a reset of ``clk`` alone, the ``clk`` domain takes no command for a quiet
+period of 64 ``clk`` cycles. The first command is taken at the 67th rising ``clk``
+edge after ``rst_n`` rises, or at the 68th if ``rst_n`` rises close to an edge. An
+acknowledge that the reset cut short is either seen in ``pclk``, which then ends the
+command within three ``pclk`` cycles, or not seen at all. The quiet period outlasts
+those three cycles, so the snapshot bank does not change while the ``pclk`` side can
+still copy it.
+
+After a reset of ``pclk`` alone, the request falls at the first rising ``pclk`` edge
+of the reset. ``STAGE``, ``TABLE_INDEX`` and the clear mask keep their values until
+the second edge, and the ``clk`` side has stopped reading them five ``clk`` cycles
+after the request falls.
+
+Both rules hold while a ``pclk`` cycle lasts from 6 to 21 ``clk`` cycles. At the
+specified clocks it lasts 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Busy command
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - ``TABLE_LOAD``
+     - If the ``pclk`` side saw the acknowledge, the table was loaded before the
+       reset, and the reset has cleared its ``TABLE_VALID`` bit. Otherwise the load
+       is carried out once after the quiet period and sets ``TABLE_VALID[index]``.
+       A snapshot taken after ``LOAD_BUSY`` falls tells you which.
+     - The load is cancelled and writes nothing, unless the dispatcher has already
+       requested the injection, which it does in the cycle before it injects the
+       TABLE beat. Such a load injects the whole table and sets
+       ``TABLE_VALID[index]``. A snapshot tells you which.
+   * - ``SNAPSHOT``
+     - The snapshot is taken exactly once. It holds the counts from before the
+       reset if the ``pclk`` side saw the acknowledge. Otherwise it is taken after
+       the quiet period and holds the counts since the reset.
+     - The copies reset to 0. A snapshot that the ``clk`` side took is not copied,
+       so ``TABLE_VALID`` and the counters read 0 until you take another.
+   * - ``ERROR_CLEAR``
+     - The reset clears every error bit. A clear whose acknowledge was not seen is
+       carried out after the quiet period, and clears the bits written as 1 of
+       errors raised since the reset.
+     - The clear acts if the ``clk`` side had taken the request, and not otherwise.
+       ``ERROR`` shows the result.
+
+After a reset of ``clk`` alone the busy bit falls within 12 ``pclk`` cycles after
+``rst_n`` rises. A table load can wait longer, as at any time, until every lane has
+a free beat buffer. After a reset of ``pclk`` alone the busy bits read 0 by the time
+``apb_pready`` rises.
+
+Release 1.0 has neither the quiet period nor the held data, so there a busy command
+can take data that is changing (see *WDEC release notes*).
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -753,7 +800,8 @@ First cycle after a reset
        if ``rst_n`` rises close to an edge, and by then every lane has left reset.
        ``wb_valid`` stays 0 until the first word of a chunk sent after the reset,
        and ``wb_ready`` is ignored until then. An APB command write is refused
-       until ``STATUS.CLK_RESET`` reads 0 and is carried out normally after that.
+       until ``STATUS.CLK_RESET`` reads 0, and after that it is carried out once
+       the quiet period of `Commands across a reset`_ has ended.
        Other APB accesses are not affected by ``rst_n``.
    * - ``presetn``
      - An APB access begun in the first cycle after ``presetn`` rises waits

@@ -276,6 +276,10 @@ The wrappers ``wdec_sync2`` and ``wdec_reset_sync`` are the only modules that ho
 asynchronous crossings. Quasi-static levels, such as the ``clk`` reset state and the
 sticky error bits, cross through two-flop synchronizers. Commands and snapshots
 cross by a four-phase request and acknowledge handshake with the data held stable.
+A reset of one domain alone must not break that hold, so the ``clk`` domain takes no
+command for 64 cycles after its reset, and the ``pclk`` domain resets the command
+data one cycle after the requests. *WDEC interface* (section Commands across a
+reset) gives the outcomes and the clock ratios for which both rules hold.
 Each crossing and each asynchronous input is bounded by a maximum delay of one
 ``clk`` period (0.909 ns). This keeps the bits of a held bus within one destination
 cycle of each other and leaves the synchronizers their settling time.
