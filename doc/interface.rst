@@ -714,7 +714,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``presetn`` alone
      - The ``pclk`` domain: ``CTRL``, the snapshot copies and the busy bits at the
        first rising ``pclk`` edge of the reset, and ``STAGE``, ``TABLE_INDEX`` and
-       the held clear mask at the second. ``irq`` is low. ``apb_pready`` is 0 while
+       the held clear mask one edge after the requests have fallen. ``irq`` is low. ``apb_pready`` is 0 while
        the domain is in reset.
      - The ``clk`` domain runs on. Its errors, counters and table-valid bits are
        kept, and they show again in ``ERROR`` and at the next snapshot.
@@ -732,20 +732,24 @@ A command's data is never taken while it can change, so a reset of one domain al
 ends a busy command in one of the ways below, and the registers tell you which.
 
 After a reset of ``clk`` alone, the ``clk`` domain takes no command for a quiet
-period of 64 ``clk`` cycles. The first command is taken at the 67th rising ``clk``
-edge after ``rst_n`` rises, or at the 68th if ``rst_n`` rises close to an edge. An
-acknowledge that the reset cut short is either seen in ``pclk``, which then ends the
-command within three ``pclk`` cycles, or not seen at all. The quiet period outlasts
-those three cycles, so the snapshot bank does not change while the ``pclk`` side can
-still copy it.
+period of 64 ``clk`` cycles. A command that is already requested when ``rst_n``
+rises is taken at the 67th rising ``clk`` edge after that, or at the 68th if
+``rst_n`` rises close to an edge, and a later one when its request arrives. An
+acknowledge that the reset cut short is either seen in ``pclk`` or not seen at all.
+If it is seen, the ``pclk`` side copies the snapshot and drops the request within one
+``clk`` cycle and two ``pclk`` cycles after the first ``clk`` edge of the reset. The
+quiet period outlasts that, so the snapshot bank does not change while the ``pclk``
+side can still copy it.
 
-After a reset of ``pclk`` alone, the request falls at the first rising ``pclk`` edge
+After a reset of ``pclk`` alone, the requests fall at the first rising ``pclk`` edge
 of the reset. ``STAGE``, ``TABLE_INDEX`` and the clear mask keep their values until
-the second edge, and the ``clk`` side has stopped reading them five ``clk`` cycles
-after the request falls.
+one ``pclk`` edge after the load and clear requests have fallen, which is the second
+to fourth edge of the reset. The ``clk`` side has stopped reading them five ``clk``
+cycles after that ``pclk`` edge, counting the one-cycle delay of the crossing.
 
-Both rules hold while a ``pclk`` cycle lasts from 6 to 21 ``clk`` cycles. At the
-specified clocks it lasts 11.
+Both rules hold while a ``pclk`` cycle lasts from 6 to 21 ``clk`` cycles. These are
+safe figures rather than limits. At the specified clocks a ``pclk`` cycle lasts 11
+``clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -762,11 +766,14 @@ specified clocks it lasts 11.
      - The load is cancelled and writes nothing, unless the dispatcher has already
        requested the injection, which it does in the cycle before it injects the
        TABLE beat. Such a load injects the whole table and sets
-       ``TABLE_VALID[index]``. A snapshot tells you which.
+       ``TABLE_VALID[index]``. A snapshot tells you which, unless the index was
+       already valid. In that case load the table again, which is harmless.
    * - ``SNAPSHOT``
      - The snapshot is taken exactly once. It holds the counts from before the
        reset if the ``pclk`` side saw the acknowledge. Otherwise it is taken after
-       the quiet period and holds the counts since the reset.
+       the quiet period and holds the counts since the reset, with ``TABLE_VALID``
+       at 0 unless a table was loaded since. No register says which of the two
+       you have.
      - The copies reset to 0. A snapshot that the ``clk`` side took is not copied,
        so ``TABLE_VALID`` and the counters read 0 until you take another.
    * - ``ERROR_CLEAR``
@@ -776,9 +783,12 @@ specified clocks it lasts 11.
      - The clear acts if the ``clk`` side had taken the request, and not otherwise.
        ``ERROR`` shows the result.
 
-After a reset of ``clk`` alone the busy bit falls within 12 ``pclk`` cycles after
-``rst_n`` rises. A table load can wait longer, as at any time, until every lane has
-a free beat buffer. After a reset of ``pclk`` alone the busy bits read 0 by the time
+After a reset of ``clk`` alone the busy bit falls within 71 ``clk`` cycles and five
+``pclk`` cycles after ``rst_n`` rises, or six ``pclk`` cycles where a ``pclk`` cycle
+lasts less than 7 ``clk`` cycles. At the specified clocks that is 12 ``pclk``
+cycles. A table load can wait longer, as at any time, until every lane has a free
+beat buffer. A ``rst_n`` pulse of the minimum width can end before
+``STATUS.CLK_RESET`` samples it, so that bit need not show the reset. After a reset of ``pclk`` alone the busy bits read 0 by the time
 ``apb_pready`` rises.
 
 Release 1.0 has neither the quiet period nor the held data, so there a busy command
