@@ -903,7 +903,9 @@ Requests that meet
    * - ``presetn`` asserted in the access phase of an APB transfer
      - ``apb_pready`` is still 1 at the first ``pclk`` edge of the reset, so the
        transfer completes there with the response decided in its setup phase. A
-       read returns its data, but a write has no effect and starts no command.
+       read returns its data, and a write starts no command. A write to ``STAGE``,
+       ``TABLE_INDEX`` or ``ERROR_CLEAR`` there can be stored for a cycle before the
+       reset clears it, so it has no lasting effect.
 
 
 Lane partition
