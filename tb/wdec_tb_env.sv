@@ -91,6 +91,7 @@ package wdec_tb_env;
     int next_chunk_id = 0;
 
     bit sink_stop = 1'b0;
+    chunk sink_hold = null;
     int sink_percent = 100;
     int sink_low_cycles = 0;
     int sink_high_cycles = 0;
@@ -104,10 +105,16 @@ package wdec_tb_env;
     longint input_stalls [$];
     longint transfer_count = 0;
     longint stall_count = 0;
+    longint header_credit_meets = 0;
+    bit logging = 1'b0;
+    longint word_log [$];
+    longint done_log [$];
+    longint drop_log [$];
 
     bit powered = 1'b0;
     int reset_edges = 0;
     int release_samples = 99;
+    int release_edges = 99;
     logic last_wb_valid = 1'b0;
     logic last_wb_ready = 1'b0;
     logic [ROW_BITS-1:0] last_wb_addr = '0;
@@ -150,6 +157,9 @@ package wdec_tb_env;
 
     function automatic bit sink_ready_now();
       if (sink_stop) begin
+        return 1'b0;
+      end
+      if (sink_hold != null && sink_hold.next_word >= WORDS - 1) begin
         return 1'b0;
       end
       if (sink_low_cycles > 0) begin
@@ -236,6 +246,13 @@ package wdec_tb_env;
       end else begin
         chunks_done++;
       end
+      if (logging) begin
+        if (dropped) begin
+          drop_log.push_back(cycle);
+        end else begin
+          done_log.push_back(cycle);
+        end
+      end
       foreach (in_flight[i]) begin
         if (in_flight[i] == c) begin
           in_flight.delete(i);
@@ -275,6 +292,7 @@ package wdec_tb_env;
       position = source_position;
       source_valid = 1'b0;
       beats_accepted++;
+      c.beat_cycle.push_back(cycle);
       if (position == 0) begin
         header_accepted(c);
       end
@@ -294,12 +312,37 @@ package wdec_tb_env;
       end
     endfunction
 
+    // A chunk with an alternative decode keeps both until a word matches only one of them.
+    function automatic void settle_version(chunk owner, int k, logic [WORD_BITS-1:0] data);
+      chunk other;
+      bit first_fits;
+      bit other_fits;
+      other = owner.alternative;
+      if (other == null) begin
+        return;
+      end
+      first_fits = ((data ^ owner.word_data(k)) & owner.word_mask(k)) == '0;
+      other_fits = ((data ^ other.word_data(k)) & other.word_mask(k)) == '0;
+      if (first_fits && !other_fits) begin
+        owner.version = 0;
+        owner.alternative = null;
+      end else if (other_fits && !first_fits) begin
+        owner.weight = other.weight;
+        owner.specified = other.specified;
+        owner.version = 1;
+        owner.alternative = null;
+      end
+    endfunction
+
     function automatic void word_accepted(logic [ROW_BITS-1:0] row, logic [WORD_BITS-1:0] data);
       chunk owner;
       int k;
       logic [WORD_BITS-1:0] mask;
       logic [WORD_BITS-1:0] expected;
       words_out++;
+      if (logging) begin
+        word_log.push_back(cycle);
+      end
       owner = null;
       if ($isunknown(row)) begin
         fail("wb_addr is unknown while wb_valid is 1");
@@ -321,6 +364,7 @@ package wdec_tb_env;
         return;
       end
       k = (row - owner.base) & 16'hFFFF;
+      settle_version(owner, k, data);
       expected = owner.word_data(k);
       mask = owner.word_mask(k);
       if (((data ^ expected) & mask) != '0 || $isunknown(data & mask)) begin
@@ -394,6 +438,16 @@ package wdec_tb_env;
                          bus.s_axis_tready, bus.wb_valid, bus.s_axis_credit));
         end
       end
+      // Sample s after the release follows clk edge s - 1 after rst_n rose. s_axis_tready must rise at edge 7 or 8.
+      if (bus.rst_n && release_edges < 9) begin
+        release_edges++;
+        if (release_edges <= 7 && bus.s_axis_tready !== 1'b0) begin
+          fail($sformatf("s_axis_tready is %b after clk edge %0d since rst_n rose", bus.s_axis_tready, release_edges - 1));
+        end
+        if (release_edges == 9 && bus.s_axis_tready !== 1'b1) begin
+          fail("s_axis_tready is not 1 after the eighth clk edge since rst_n rose");
+        end
+      end
       if (bus.rst_n && release_samples < 3) begin
         release_samples++;
         if (bus.s_axis_tready !== 1'b0) begin
@@ -425,6 +479,9 @@ package wdec_tb_env;
       // record the transfers at the coming edge
       stream_transfer = source_valid && bus.s_axis_tvalid && bus.s_axis_tready === 1'b1;
       word_transfer = bus.wb_valid === 1'b1 && bus.wb_ready;
+      if (stream_transfer && source_position == 0 && bus.s_axis_credit === 1'b1) begin
+        header_credit_meets++;
+      end
       if (stream_transfer) begin
         stream_accept();
         transfer_count++;
@@ -442,9 +499,30 @@ package wdec_tb_env;
     // clk domain resets
 
     task automatic clk_reset_assert();
+      logic held_tready;
+      logic held_valid;
+      logic held_credit;
+      logic [ROW_BITS-1:0] held_addr;
+      logic [WORD_BITS-1:0] held_data;
       @(posedge bus.clk);
       #(0.35 * period_ns);
+      held_tready = bus.s_axis_tready;
+      held_valid = bus.wb_valid;
+      held_credit = bus.s_axis_credit;
+      held_addr = bus.wb_addr;
+      held_data = bus.wb_data;
       bus.rst_n = 1'b0;
+      fork
+        begin
+          // the outputs must hold until the first clk edge of the reset
+          #(0.45 * period_ns);
+          if (powered && (bus.s_axis_tready !== held_tready || bus.wb_valid !== held_valid ||
+                          bus.s_axis_credit !== held_credit || (held_valid && (bus.wb_addr !== held_addr || bus.wb_data !== held_data)))) begin
+            fail($sformatf("outputs changed before the first clk edge of the reset: s_axis_tready %b to %b, wb_valid %b to %b, s_axis_credit %b to %b",
+                           held_tready, bus.s_axis_tready, held_valid, bus.wb_valid, held_credit, bus.s_axis_credit));
+          end
+        end
+      join_none
       reset_edges = 0;
       source_valid = 1'b0;
       for (int t = 0; t < TIDS; t++) begin
@@ -476,6 +554,7 @@ package wdec_tb_env;
       #(0.35 * period_ns);
       bus.rst_n = 1'b1;
       release_samples = 0;
+      release_edges = 0;
     endtask
 
     // APB inputs change 1 ns after the pclk edge, and outputs are sampled 2 ns before the next one.
@@ -833,6 +912,7 @@ package wdec_tb_env;
       #(0.35 * period_ns);
       bus.rst_n = 1'b1;
       release_samples = 0;
+      release_edges = 0;
       powered = 1'b1;
       wait_status_clear(STATUS_CLK_RESET, "power-up");
       reg_expect(REG_ID, ID_VALUE, '1, "power-up ID");
@@ -1186,6 +1266,7 @@ package wdec_tb_env;
       chunk second;
       chunk third;
       chunk group [$];
+      int waited;
       mix = normal_mix(121, 16);
       table_image = new();
       table_image.from_mix(mix, 31, 1'b1);
@@ -1309,20 +1390,154 @@ package wdec_tb_env;
           fail($sformatf("%s was not recorded as waiting on one chunk", group[i].name()));
         end
       end
+
+      // Hold the last word of a chunk at the output and release it from 3 cycles after to 9 cycles before
+      // the header of a chunk over its rows, so that some header meets the completion at the dispatcher.
+      // The new chunk must then be released and deliver every word.
+      note("order: a header over the rows of a chunk whose last word is released 3 cycles after to 9 before it");
+      waited = 0;
+      for (int offset = -3; offset <= 9; offset++) begin
+        first = make_chunk(mix, 0, 16'h0600);
+        first.label = "completing";
+        first.tid = 0;
+        second = make_chunk(mix, 0, 16'h0610);
+        second.label = $sformatf("header %0d cycles after the completion", offset);
+        second.tid = 1;
+        sink_hold = first;
+        queue_beats(first, 0, first.beat.size() - 1);
+        while (first.next_word < WORDS - 1) begin
+          @(posedge bus.clk);
+        end
+        clk_cycles(40);
+        #(0.7 * period_ns);
+        if (bus.wb_valid !== 1'b1 || bus.wb_addr !== 16'(first.base + WORDS - 1)) begin
+          fail($sformatf("the last word of %s was not waiting at the output", first.name()));
+        end
+        @(posedge bus.clk);
+        if (offset < 0) begin
+          queue_beats(second, 0, second.beat.size() - 1);
+          clk_cycles(-offset);
+          sink_hold = null;
+        end else begin
+          sink_hold = null;
+          clk_cycles(offset);
+          queue_beats(second, 0, second.beat.size() - 1);
+        end
+        wait_drained(3000, second.label);
+        if (second.waits_on.size() > 0) begin
+          waited++;
+        end
+      end
+      note($sformatf("order: %0d of 13 headers reached the port before the completing chunk's last word left", waited));
       check_snapshot("order");
       expect_error_register(32'h0, "order");
     endtask
+
+    // Give a table the codes of another with every exponent one higher. A stream then decodes under both
+    // without a length mismatch, but to different exponents.
+    function automatic code_table shifted_table(code_table original);
+      code_table shifted;
+      int exponents [$];
+      int lengths [$];
+      if (original.code_length[255] > 0) begin
+        $fatal(1, "bench: exponent 255 has a code and cannot be shifted");
+      end
+      for (int e = 0; e < 255; e++) begin
+        if (original.code_length[e] > 0) begin
+          exponents.push_back(e + 1);
+          lengths.push_back(original.code_length[e]);
+        end
+      end
+      shifted = new();
+      shifted.build(exponents, lengths, original.escape_enable ? original.escape_length : 0);
+      shifted.image[BEAT_BITS-1:TABLE_USED_BITS] = original.image[BEAT_BITS-1:TABLE_USED_BITS];
+      if (shifted.image[SYMBOL_LSB-1:0] != original.image[SYMBOL_LSB-1:0] ||
+          shifted.image[ESC_ENABLE_BIT:ESC_SYMBOL_LSB] != original.image[ESC_ENABLE_BIT:ESC_SYMBOL_LSB]) begin
+        $fatal(1, "bench: the shifted table changed the limits, offsets or escape of its original");
+      end
+      return shifted;
+    endfunction
+
+    // Build a Huffman chunk whose words follow one table, or either of two when a second is given
+    function automatic chunk two_table_chunk(exponent_mix mix, code_table encoder, code_table first, code_table second,
+                                             int table_index, int base);
+      chunk c;
+      chunk other;
+      c = huffman_chunk(next_chunk_id++, mix, encoder, table_index, base);
+      if (c.mode != MODE_HUFFMAN || c.decode(first)) begin
+        $fatal(1, "bench: %s does not decode under its first table", c.name());
+      end
+      c.predict(table_valid_model);
+      if (second != null) begin
+        other = new(-1);
+        other.beat = c.beat;
+        other.last = c.last;
+        if (other.decode(second)) begin
+          $fatal(1, "bench: %s does not decode under its second table", c.name());
+        end
+        c.alternative = other;
+      end
+      return c;
+    endfunction
+
+    // Write only the staging words that differ from the image staged now
+    task automatic stage_changes(logic [BEAT_BITS-1:0] staged, logic [BEAT_BITS-1:0] image);
+      for (int n = 0; n < 16; n++) begin
+        if (staged[32 * n +: 32] != image[32 * n +: 32]) begin
+          reg_write(REG_STAGE + 12'(4 * n), image[32 * n +: 32]);
+        end
+      end
+    endtask
+
+    // A header that reached the port at least two cycles before the TABLE_LOAD write edge is taken by the
+    // dispatcher before the TABLE beat, because the command needs two synchronizer edges and a cycle more to
+    // inject. Such a chunk must keep the old contents, and one sent after LOAD_BUSY read 0 must take the new.
+    function automatic void check_reload_side(chunk c, longint written, longint cleared);
+      if (c.header_cycle < written && c.version == 1) begin
+        fail($sformatf("%s was sent %0d cycles before TABLE_LOAD was written, but used the new table",
+                       c.name(), written - c.header_cycle));
+      end
+      if (c.header_cycle > cleared && c.version == 0) begin
+        fail($sformatf("%s was sent %0d cycles after LOAD_BUSY read 0, but used the old table",
+                       c.name(), c.header_cycle - cleared));
+      end
+    endfunction
+
+    // Tell whether a chunk decodes to other weights under another table
+    function automatic bit decodes_apart(chunk c, code_table other_table);
+      chunk copy;
+      copy = new(-1);
+      copy.beat = c.beat;
+      copy.last = c.last;
+      void'(copy.decode(other_table));
+      for (int w = 0; w < WEIGHTS; w++) begin
+        if (copy.weight[w] != c.weight[w]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
 
     // table loads, table changes in each lane and clk resets around a load
     task automatic run_tables();
       exponent_mix mix [4];
       code_table table_image [4];
       code_table replacement;
+      code_table spoiled;
+      code_table reload_old;
+      code_table reload_new;
+      logic [BEAT_BITS-1:0] spoiled_image;
       chunk early;
       chunk late;
       chunk c;
+      chunk group [$];
+      chunk opened [$];
+      chunk held;
       logic [31:0] data;
       int total;
+      int decoding;
+      int mixed;
+      longint load_written;
       mix[0] = normal_mix(121, 16);
       mix[1] = normal_mix(112, 40);
       mix[2] = geometric_mix(90, 3, 31, 80);
@@ -1396,6 +1611,372 @@ package wdec_tb_env;
       sink_stop = 1'b0;
       wait_drained(8000, "load behind full lanes");
       check_snapshot("load behind full lanes");
+
+      // Write STAGE and TABLE_INDEX in the two accesses after TABLE_LOAD. A STATUS read after them that still
+      // shows LOAD_BUSY proves that both writes met the busy bit.
+      note("tables: STAGE[0] and TABLE_INDEX written in the two accesses after TABLE_LOAD of table 10");
+      stage_table(table_image[2].image);
+      reg_write(REG_TABLE_INDEX, 10);
+      spoiled_image = table_image[2].image;
+      spoiled_image[31:0] = ~spoiled_image[31:0];
+      spoiled = new();
+      spoiled.from_image(spoiled_image);
+      reg_write(REG_TABLE_LOAD, 32'h1);
+      reg_write_refused(REG_STAGE, spoiled_image[31:0], "STAGE[0] in the access after TABLE_LOAD");
+      reg_write_refused(REG_TABLE_INDEX, 32'hB, "TABLE_INDEX in the second access after TABLE_LOAD");
+      reg_read(REG_STATUS, data);
+      if (data[STATUS_LOAD_BUSY] !== 1'b1) begin
+        fail($sformatf("STATUS %h: LOAD_BUSY fell within two accesses of TABLE_LOAD, so the refusals prove nothing", data));
+      end
+      wait_status_clear(STATUS_LOAD_BUSY, "load of table 10");
+      reg_expect(REG_STAGE, table_image[2].image[31:0], '1, "STAGE[0] after a write refused by LOAD_BUSY");
+      reg_expect(REG_TABLE_INDEX, 32'hA, 32'hF, "TABLE_INDEX after a write refused by LOAD_BUSY");
+      table_loaded[10] = table_image[2];
+      table_valid_model[10] = 1'b1;
+
+      // the same with TABLE_LOAD as the first refused write
+      note("tables: TABLE_LOAD and STAGE[0] written in the two accesses after TABLE_LOAD of table 11");
+      stage_table(table_image[3].image);
+      reg_write(REG_TABLE_INDEX, 11);
+      reg_write(REG_TABLE_LOAD, 32'h1);
+      reg_write_refused(REG_TABLE_LOAD, 32'h1, "TABLE_LOAD in the access after TABLE_LOAD");
+      reg_write_refused(REG_STAGE, spoiled_image[31:0], "STAGE[0] in the second access after TABLE_LOAD");
+      reg_read(REG_STATUS, data);
+      if (data[STATUS_LOAD_BUSY] !== 1'b1) begin
+        fail($sformatf("STATUS %h: LOAD_BUSY fell within two accesses of TABLE_LOAD, so the refusals prove nothing", data));
+      end
+      wait_status_clear(STATUS_LOAD_BUSY, "load of table 11");
+      reg_expect(REG_STAGE, table_image[3].image[31:0], '1, "STAGE[0] after a write refused by LOAD_BUSY");
+
+      // Reads of STAGE and TABLE_INDEX in the two accesses after TABLE_LOAD are not refused.
+      reg_write(REG_TABLE_LOAD, 32'h1);
+      reg_expect(REG_STAGE, table_image[3].image[31:0], '1, "STAGE[0] read in the access after TABLE_LOAD");
+      reg_expect(REG_TABLE_INDEX, 32'hB, 32'hF, "TABLE_INDEX read in the second access after TABLE_LOAD");
+      reg_read(REG_STATUS, data);
+      if (data[STATUS_LOAD_BUSY] !== 1'b1) begin
+        fail($sformatf("STATUS %h: LOAD_BUSY fell within two reads after TABLE_LOAD, so the reads prove nothing", data));
+      end
+      wait_status_clear(STATUS_LOAD_BUSY, "second load of table 11");
+      table_loaded[11] = table_image[3];
+      table_valid_model[11] = 1'b1;
+      check_snapshot("tables 10 and 11 loaded past refused writes");
+      c = make_chunk(mix[2], 10, 16'h5C00);
+      c.label = "on table 10";
+      if (!decodes_apart(c, spoiled)) begin
+        $fatal(1, "bench: %s decodes the same under the refused STAGE[0]", c.name());
+      end
+      send(0, c);
+      c = make_chunk(mix[3], 11, 16'h5D00);
+      c.label = "on table 11";
+      send(1, c);
+      wait_drained(4000, "chunks on tables 10 and 11");
+
+      // Write TABLE_LOAD, SNAPSHOT and ERROR_CLEAR back to back. Each is guarded by its own busy bit only.
+      note("tables: TABLE_LOAD of table 12, SNAPSHOT and ERROR_CLEAR busy at once");
+      c = make_chunk(mix[0], 0, 16'h5E00);
+      c.beat[0][TABLE_LSB +: 4] = 13;
+      c.table_index = 13;
+      c.predict(table_valid_model);
+      c.label = "on table 13, not loaded";
+      if (c.error_bit != ERR_BAD_TABLE) begin
+        $fatal(1, "bench: %s not predicted as BAD_TABLE", c.name());
+      end
+      send(0, c);
+      wait_drained(2000, c.label);
+      expect_error_register(32'h1 << ERR_BAD_TABLE, c.label);
+      stage_table(table_image[1].image);
+      reg_write(REG_TABLE_INDEX, 12);
+      reg_write(REG_TABLE_LOAD, 32'h1);
+      reg_write(REG_SNAPSHOT, 32'h1);
+      reg_write(REG_ERROR_CLEAR, 32'h1 << ERR_BAD_TABLE);
+      reg_read(REG_STATUS, data);
+      if (data[STATUS_SNAPSHOT_BUSY] !== 1'b1 || data[STATUS_CLEAR_BUSY] !== 1'b1) begin
+        fail($sformatf("STATUS %h: SNAPSHOT_BUSY and CLEAR_BUSY were not both 1 after three commands back to back", data));
+      end
+      wait_status_clear(STATUS_LOAD_BUSY, "load beside a snapshot and a clear");
+      wait_status_clear(STATUS_SNAPSHOT_BUSY, "snapshot beside a load and a clear");
+      wait_status_clear(STATUS_CLEAR_BUSY, "clear beside a load and a snapshot");
+      reg_read(REG_TABLE_VALID, data);
+      if ((data[15:0] & 16'hEFFF) != (table_valid_model & 16'hEFFF)) begin
+        fail($sformatf("TABLE_VALID %h from a snapshot taken beside a load of table 12, expected %h apart from bit 12",
+                       data[15:0], table_valid_model));
+      end
+      if (data[12]) begin
+        note("tables: the snapshot shows table 12 valid, so it was taken after the load");
+      end else begin
+        note("tables: the snapshot shows table 12 not valid, so it was taken before the load");
+      end
+      reg_expect(REG_CHUNKS_DONE, 32'(chunks_done), '1, "CHUNKS_DONE from a snapshot beside a load");
+      reg_expect(REG_CHUNKS_DROPPED, 32'(chunks_dropped), '1, "CHUNKS_DROPPED from a snapshot beside a load");
+      reg_expect(REG_WORDS_OUT, 32'(words_out), '1, "WORDS_OUT from a snapshot beside a load");
+      expected_errors[ERR_BAD_TABLE] = 1'b0;
+      expect_error_register(32'h0, "ERROR_CLEAR beside a load and a snapshot");
+      table_loaded[12] = table_image[1];
+      table_valid_model[12] = 1'b1;
+      check_snapshot("load, snapshot and clear at once");
+      c = make_chunk(mix[1], 12, 16'h5F00);
+      c.label = "on table 12";
+      send(2, c);
+      wait_drained(4000, "chunk on table 12");
+
+      // Reload table 14 while its chunks decode and while two more wait for their beats after the header.
+      // All of them must keep the old contents, and chunks sent after LOAD_BUSY falls take the new ones.
+      note("tables: table 14 reloaded while chunks on it decode, two wait after their header and one is held");
+      reload_old = new();
+      reload_old.from_mix(mix[0], 31, 1'b1);
+      reload_new = shifted_table(reload_old);
+      load_table(14, reload_old);
+      stage_table(reload_new.image);
+      group.delete();
+      opened.delete();
+      for (int i = 0; i < LANES; i++) begin
+        c = two_table_chunk(mix[0], reload_old, reload_old, null, 14, 16'h6800 + WORDS * i);
+        c.label = "decoding on the old table 14";
+        send(i, c);
+        group.push_back(c);
+      end
+      for (int i = 0; i < 2; i++) begin
+        c = two_table_chunk(mix[0], reload_old, reload_old, null, 14, 16'h6A00 + WORDS * i);
+        c.label = "open on the old table 14";
+        c.pause_after = 3;
+        send(LANES + i, c);
+        opened.push_back(c);
+      end
+      foreach (group[i]) begin
+        wait_sent(group[i]);
+      end
+      foreach (opened[i]) begin
+        wait (tid_paused[opened[i].tid]);
+      end
+      held = two_table_chunk(mix[0], reload_old, reload_old, null, 14, 16'h6A08);
+      held.label = "held on the old table 14";
+      send(0, held);
+      wait_sent(held);
+      while (group[0].next_word < 2) begin
+        @(posedge bus.clk);
+      end
+      reg_write(REG_TABLE_LOAD, 32'h1);
+      if (held.waits_on.size() == 0 || held.next_word != 0) begin
+        fail($sformatf("%s was not held behind an open chunk when the reload was written", held.name()));
+      end
+      decoding = 0;
+      foreach (group[i]) begin
+        if (group[i].next_word > 0 && !group[i].complete) begin
+          decoding++;
+        end
+      end
+      if (decoding == 0) begin
+        fail("no chunk on table 14 was leaving words when the reload was written");
+      end
+      wait_status_clear(STATUS_LOAD_BUSY, "reload of table 14");
+      table_loaded[14] = reload_new;
+      foreach (opened[i]) begin
+        tid_paused[opened[i].tid] = 1'b0;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        c = two_table_chunk(mix[0], reload_old, reload_new, null, 14, 16'h6C00 + WORDS * i);
+        c.label = "on the new table 14";
+        feed.push_back(c);
+      end
+      wait_drained(6000, "reload of table 14 in use");
+      note($sformatf("tables: %0d chunks on table 14 were leaving words at the reload", decoding));
+
+      // Sweep a burst of eight headers on table 14 across its reload. Either contents are allowed for each
+      // chunk, but in header order no chunk on the old contents may follow one on the new.
+      mixed = 0;
+      for (int offset = 15; offset <= 39; offset += 3) begin
+        code_table current;
+        code_table coming;
+        chunk burst [$];
+        int olds;
+        int news;
+        longint written;
+        longint cleared;
+        current = table_loaded[14];
+        coming = current == reload_old ? reload_new : reload_old;
+        stage_changes(current.image, coming.image);
+        @(posedge bus.pclk);
+        fork
+          begin
+            reg_write(REG_TABLE_LOAD, 32'h1);
+            written = cycle - 2;
+            wait_status_clear(STATUS_LOAD_BUSY, "reload of table 14 against a header burst");
+            cleared = cycle;
+          end
+          begin
+            clk_cycles(offset);
+            for (int t = 0; t < TIDS; t++) begin
+              c = two_table_chunk(mix[0], reload_old, current, coming, 14, 16'h6000 + WORDS * t);
+              c.label = "in a burst across a reload";
+              send(t, c);
+              burst.push_back(c);
+            end
+          end
+        join
+        table_loaded[14] = coming;
+        wait_drained(6000, "header burst across a reload");
+        burst.sort() with (item.header_cycle);
+        olds = 0;
+        news = 0;
+        foreach (burst[i]) begin
+          check_reload_side(burst[i], written, cleared);
+          if (burst[i].version == 1) begin
+            news++;
+          end else if (burst[i].version == 0) begin
+            olds++;
+            if (news > 0) begin
+              fail($sformatf("%s used the old table 14 after an earlier header used the new one", burst[i].name()));
+            end
+          end
+        end
+        if (olds > 0 && news > 0) begin
+          mixed++;
+        end
+        note($sformatf("tables: burst %0d cycles after a pclk edge: %0d chunks on the old table 14, %0d on the new",
+                       offset, olds, news));
+      end
+      if (mixed == 0) begin
+        fail("no reload of table 14 landed among the headers of its burst");
+      end
+
+      // Hold ten slots with chunks that wait on one open chunk, which leaves both slots of one lane free and
+      // the output running. Two headers on table 14 then go into that lane three cycles apart, so that the
+      // second waits for the first one's table copy, and the pair is swept across a reload of table 14.
+      note("tables: two headers into one lane three cycles apart, swept across reloads of table 14");
+      opened.delete();
+      group.delete();
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < LANES; i++) begin
+          if (i == 0) begin
+            c = make_chunk(mix[0], 0, 16'h7000 + 16'h100 * round);
+            c.label = "dropped on beat 1";
+            c.beat = c.beat[0:1];
+            c.last = c.last[0:1];
+            c.last[1] = 1'b1;
+            c.predict(table_valid_model);
+            send(1, c);
+          end else if (round == 0 && i == 1) begin
+            c = make_chunk(mix[0], 0, 16'h7800);
+            c.label = "open, holding the others";
+            c.pause_after = 0;
+            send(0, c);
+            opened.push_back(c);
+          end else begin
+            c = make_chunk(mix[0], 0, 16'h7801 + group.size());
+            c.label = "held";
+            send(1, c);
+            group.push_back(c);
+          end
+          wait_header(c);
+        end
+      end
+      foreach (group[i]) begin
+        wait_sent(group[i]);
+      end
+      clk_cycles(300);
+      mixed = 0;
+      for (int offset = 25; offset <= 36; offset++) begin
+        code_table current;
+        code_table coming;
+        chunk pair [2];
+        longint written;
+        longint cleared;
+        longint start;
+        current = table_loaded[14];
+        coming = current == reload_old ? reload_new : reload_old;
+        stage_changes(current.image, coming.image);
+        for (int i = 0; i < 2; i++) begin
+          pair[i] = two_table_chunk(mix[0], reload_old, current, coming, 14, 16'h7400 + WORDS * i);
+          pair[i].label = $sformatf("header %0d into the open lane", i + 1);
+          pair[i].tid = 2 + i;
+        end
+        @(posedge bus.pclk);
+        fork
+          begin
+            reg_write(REG_TABLE_LOAD, 32'h1);
+            written = cycle - 2;
+            wait_status_clear(STATUS_LOAD_BUSY, "reload of table 14 against two headers in one lane");
+            cleared = cycle;
+          end
+          begin
+            clk_cycles(offset);
+            queue_beats(pair[0], 0, 0);
+            clk_cycles(3);
+            queue_beats(pair[1], 0, 0);
+          end
+        join
+        table_loaded[14] = coming;
+        queue_beats(pair[0], 1, pair[0].beat.size() - 1);
+        queue_beats(pair[1], 1, pair[1].beat.size() - 1);
+        start = cycle;
+        while (!pair[0].complete || !pair[1].complete) begin
+          @(posedge bus.clk);
+          if (cycle - start > 3000) begin
+            fail("the two chunks in the open lane did not complete in 3000 cycles");
+            break;
+          end
+        end
+        foreach (pair[i]) begin
+          check_reload_side(pair[i], written, cleared);
+        end
+        if (pair[0].version == 1 && pair[1].version == 0) begin
+          fail($sformatf("%s used the old table 14 after %s used the new one", pair[1].name(), pair[0].name()));
+        end
+        if (pair[0].version != pair[1].version) begin
+          mixed++;
+        end
+        note($sformatf("tables: headers %0d and %0d cycles from the TABLE_LOAD write: %s, then %s", pair[0].header_cycle - written,
+                       pair[1].header_cycle - written, pair[0].version == 1 ? "new" : "old", pair[1].version == 1 ? "new" : "old"));
+      end
+      if (mixed == 0) begin
+        fail("no reload of table 14 landed between the two headers in one lane");
+      end
+      foreach (opened[i]) begin
+        tid_paused[opened[i].tid] = 1'b0;
+      end
+      wait_drained(8000, "held chunks behind the open one");
+      expect_error_register(32'h1 << ERR_EARLY_TLAST, "chunks dropped to open one lane");
+      clear_errors(32'h1 << ERR_EARLY_TLAST, "chunks dropped to open one lane");
+
+      // Load table 13, never loaded before, with one chunk on it sent five cycles before the TABLE_LOAD write
+      // and one sent after LOAD_BUSY reads 0. The first must be dropped with BAD_TABLE, the second delivered.
+      note("tables: chunks on table 13 sent just before its first load and after it");
+      stage_changes(table_loaded[14].image, table_image[2].image);
+      reg_write(REG_TABLE_INDEX, 13);
+      early = make_chunk(mix[2], 2, 16'h7600);
+      early.beat[0][TABLE_LSB +: 4] = 13;
+      early.table_index = 13;
+      early.predict(table_valid_model);
+      early.label = "on table 13 before its load";
+      early.tid = 4;
+      if (early.error_bit != ERR_BAD_TABLE) begin
+        $fatal(1, "bench: %s not predicted as BAD_TABLE", early.name());
+      end
+      @(posedge bus.pclk);
+      fork
+        begin
+          reg_write(REG_TABLE_LOAD, 32'h1);
+          load_written = cycle - 2;
+          wait_status_clear(STATUS_LOAD_BUSY, "first load of table 13");
+        end
+        begin
+          clk_cycles(27);
+          queue_beats(early, 0, early.beat.size() - 1);
+        end
+      join
+      if (early.header_cycle >= load_written) begin
+        fail($sformatf("%s reached the port %0d cycles after TABLE_LOAD was written; it must come before",
+                       early.name(), early.header_cycle - load_written));
+      end
+      table_loaded[13] = table_image[2];
+      table_valid_model[13] = 1'b1;
+      late = make_chunk(mix[2], 13, 16'h7700);
+      late.label = "on table 13 after its load";
+      send(5, late);
+      wait_drained(4000, "chunks on table 13 around its first load");
+      expect_error_register(32'h1 << ERR_BAD_TABLE, "chunk on table 13 before its load");
+      clear_errors(32'h1 << ERR_BAD_TABLE, "chunk on table 13 before its load");
+      check_snapshot("first load of table 13");
 
       // reset clk while a load waits to cross
       note("tables: clk reset asserted while TABLE_LOAD of table 5 is written");
@@ -1792,6 +2373,13 @@ package wdec_tb_env;
       chunk d;
       chunk holders [$];
       longint done_before;
+      longint access_cycle;
+      longint clear_done_cycle;
+      int offsets [$];
+      int changes;
+      bit kept;
+      bit previous;
+      string outcomes;
       int bits;
       int row;
 
@@ -2005,8 +2593,126 @@ package wdec_tb_env;
       expect_irq(1'b0, "IRQ_ENABLE cleared with an error set");
       reg_write(REG_CTRL, 32'h1);
       expect_irq(1'b1, "IRQ_ENABLE set again");
+
+      // irq must follow a write of IRQ_ENABLE at the pclk edge after the write edge
+      for (int level = 0; level < 2; level++) begin
+        reg_write(REG_CTRL, 32'(level));
+        if (bus.irq !== !level[0]) begin
+          fail($sformatf("irq is %b right after IRQ_ENABLE was written %0d, it must change one cycle later", bus.irq, level));
+        end
+        @(posedge bus.pclk);
+        #1.0;
+        if (bus.irq !== level[0]) begin
+          fail($sformatf("irq is %b one pclk cycle after IRQ_ENABLE was written %0d with ERROR set", bus.irq, level));
+        end
+      end
       clear_errors(32'h1 << ERR_EARLY_TLAST, "clear of EARLY_TLAST");
       expect_irq(1'b0, "all errors cleared");
+
+      // A second ERROR_CLEAR in the access after the first meets CLEAR_BUSY, so its bit must stay set.
+      note("errors: ERROR_CLEAR of BAD_MODE in the access after ERROR_CLEAR of BAD_TAG");
+      send(2, malformed(mix, 0, 16'hE000, bits));
+      send(3, malformed(mix, 1, 16'hE100, bits));
+      wait_drained(4000, "bad tag and mode 2");
+      expect_error_register((32'h1 << ERR_BAD_TAG) | (32'h1 << ERR_BAD_MODE), "bad tag and mode 2");
+      reg_write(REG_ERROR_CLEAR, 32'h1 << ERR_BAD_TAG);
+      reg_write_refused(REG_ERROR_CLEAR, 32'h1 << ERR_BAD_MODE, "ERROR_CLEAR in the access after ERROR_CLEAR");
+      wait_status_clear(STATUS_CLEAR_BUSY, "clear of BAD_TAG");
+      expected_errors[ERR_BAD_TAG] = 1'b0;
+      expect_error_register(32'h1 << ERR_BAD_MODE, "BAD_MODE after its clear was refused");
+      expect_irq(1'b1, "BAD_MODE after its clear was refused");
+      clear_errors(32'h1 << ERR_BAD_MODE, "clear of BAD_MODE");
+
+      // Sweep a single-beat bad-tag packet across an ERROR_CLEAR of BAD_TAG. The clear is written four pclk
+      // edges after the reference edge, about 44 clk cycles. An event before the access began must be cleared,
+      // one after CLEAR_BUSY read 0 must be kept, and along the sweep the outcome may change only once. A
+      // mode-3 header a cycle behind raises BAD_MODE, which the clear must never take.
+      note("errors: a bad tag swept across an ERROR_CLEAR of BAD_TAG, 0 to 220 clk cycles after a pclk edge");
+      for (int offset = 0; offset < 36; offset += 6) begin
+        offsets.push_back(offset);
+      end
+      for (int offset = 36; offset <= 54; offset++) begin
+        offsets.push_back(offset);
+      end
+      for (int offset = 64; offset <= 96; offset += 8) begin
+        offsets.push_back(offset);
+      end
+      offsets.push_back(220);
+      changes = 0;
+      previous = 1'b0;
+      outcomes = "";
+      foreach (offsets[i]) begin
+        d = bad_header(1);
+        d.tid = 5;
+        c = malformed(mix, 0, 16'hE000, bits);
+        c.beat = c.beat[0:0];
+        c.last = c.last[0:0];
+        c.last[0] = 1'b1;
+        c.predict(table_valid_model);
+        c.label = $sformatf("bad tag %0d cycles after the reference edge", offsets[i]);
+        c.tid = 6;
+        @(posedge bus.pclk);
+        fork
+          begin
+            pclk_cycles(1);
+            access_cycle = cycle;
+            reg_write(REG_ERROR_CLEAR, 32'h1 << ERR_BAD_TAG);
+            wait_status_clear(STATUS_CLEAR_BUSY, "clear swept against a bad tag");
+            clear_done_cycle = cycle;
+          end
+          begin
+            clk_cycles(offsets[i]);
+            queue_beats(c, 0, 0);
+            queue_beats(d, 0, 0);
+          end
+        join
+        while (!c.complete || !d.complete) begin
+          @(posedge bus.clk);
+        end
+        clk_cycles(10);
+        pclk_cycles(3);
+        reg_read(REG_ERROR, data);
+        kept = data[ERR_BAD_TAG];
+        outcomes = {outcomes, kept ? "K" : "c"};
+        if ((data & ERROR_MASK) & ~((32'h1 << ERR_BAD_TAG) | (32'h1 << ERR_BAD_MODE))) begin
+          fail($sformatf("%s: ERROR reads %h, only BAD_TAG and BAD_MODE may be set", c.label, data & ERROR_MASK));
+        end
+        if (!data[ERR_BAD_MODE]) begin
+          fail($sformatf("%s: BAD_MODE raised a cycle later was lost to the clear of BAD_TAG", c.label));
+        end
+        if (c.header_cycle < access_cycle && kept) begin
+          fail($sformatf("%s: BAD_TAG survived a clear whose access began %0d cycles after the header",
+                         c.label, access_cycle - c.header_cycle));
+        end
+        if (c.header_cycle > clear_done_cycle && !kept) begin
+          fail($sformatf("%s: BAD_TAG was cleared by a clear that had finished %0d cycles before the header",
+                         c.label, c.header_cycle - clear_done_cycle));
+        end
+        if (i > 0 && kept != previous) begin
+          changes++;
+          note($sformatf("errors: first kept at %0d cycles, the header %0d cycles after the ERROR_CLEAR access began",
+                         offsets[i], c.header_cycle - access_cycle));
+          if (changes > 1 || !kept) begin
+            fail($sformatf("%s: the outcome changed a second time along the sweep (%s)", c.label, outcomes));
+          end
+        end
+        previous = kept;
+        if (i == offsets.size() - 1 && c.header_cycle <= clear_done_cycle) begin
+          fail($sformatf("%s: the last header of the sweep came before CLEAR_BUSY read 0", c.label));
+        end
+        if (!kept) begin
+          expected_errors[ERR_BAD_TAG] = 1'b0;
+        end
+        clear_errors(32'h1 << ERR_BAD_MODE, c.label);
+        expect_irq(kept, c.label);
+        if (kept) begin
+          clear_errors(32'h1 << ERR_BAD_TAG, c.label);
+        end
+      end
+      note($sformatf("errors: outcomes along the sweep, c cleared and K kept: %s", outcomes));
+      if (outcomes[0] != "c" || outcomes[outcomes.len() - 1] != "K") begin
+        fail($sformatf("the sweep did not reach from cleared to kept (%s)", outcomes));
+      end
       check_snapshot("errors");
     endtask
 
@@ -2018,6 +2724,7 @@ package wdec_tb_env;
       code_table other_image;
       code_table spoiled_image;
       logic [31:0] data;
+      logic [31:0] done_copy;
       logic error;
       chunk c;
       int base;
@@ -2106,6 +2813,79 @@ package wdec_tb_env;
       join
       reg_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after presetn");
       wait_drained(3000, "chunk in the first cycle after presetn");
+
+      // Follow apb_pready edge by edge through presetn, with a read of STATUS begun in the first cycle after
+      // presetn rises. It must be 0 from the first edge after presetn falls and rise at the fifth edge after it rises.
+      note("resets: apb_pready edge by edge through presetn, and STATUS read in the first cycle after it");
+      @(posedge bus.pclk);
+      #3.0;
+      bus.presetn = 1'b0;
+      for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+        @(posedge bus.pclk);
+        #8.0;
+        if (bus.apb_pready !== 1'b0) begin
+          fail($sformatf("apb_pready is %b after pclk edge %0d since presetn fell", bus.apb_pready, edge_count));
+        end
+      end
+      @(posedge bus.pclk);
+      #3.0;
+      fork
+        begin
+          bus.presetn = 1'b1;
+          for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+            @(posedge bus.pclk);
+            #8.0;
+            if (bus.apb_pready !== (edge_count == 5)) begin
+              fail($sformatf("apb_pready is %b after pclk edge %0d since presetn rose, expected %b",
+                             bus.apb_pready, edge_count, edge_count == 5));
+            end
+          end
+        end
+        begin
+          #0.5;
+          apb_free_at = -1.0;
+          @(posedge bus.pclk);
+          #1.0;
+          apb_free_at = $realtime;
+          apb_access(1'b0, REG_STATUS, '0, '0, data, error);
+          if (error !== 1'b0 || data[3:0] !== 4'h0) begin
+            fail($sformatf("read of STATUS in the first cycle after presetn: %h, PSLVERR %b", data, error));
+          end
+        end
+      join
+      wait_drained(1000, "second presetn");
+
+      // Assert presetn in the access phase of a read of ERROR, then of an ERROR_CLEAR write. Each must complete
+      // at the first pclk edge of the reset, the read with its data, and the write must start no clear.
+      note("resets: presetn asserted in the access phase of a read of ERROR and of an ERROR_CLEAR write");
+      for (int write = 0; write < 2; write++) begin
+        fork
+          begin
+            if (write) begin
+              apb_access(1'b1, REG_ERROR_CLEAR, 32'h1 << ERR_BAD_TAG, 4'hF, data, error);
+            end else begin
+              apb_access(1'b0, REG_ERROR, '0, '0, data, error);
+            end
+            if (bus.presetn !== 1'b0) begin
+              fail("an access in whose access phase presetn fell did not complete at the first edge of the reset");
+            end
+            if (error !== 1'b0 || (!write && (data & ERROR_MASK) != (32'h1 << ERR_BAD_TAG))) begin
+              fail($sformatf("access cut by presetn: read data %h, PSLVERR %b", data, error));
+            end
+          end
+          begin
+            wait (bus.apb_psel === 1'b1 && bus.apb_penable === 1'b1);
+            #2.0;
+            bus.presetn = 1'b0;
+            pclk_cycles(3);
+            #3.0;
+            bus.presetn = 1'b1;
+          end
+        join
+        reg_expect(REG_ID, ID_VALUE, '1, "ID after presetn in an access phase");
+      end
+      reg_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after an ERROR_CLEAR cut by presetn");
+      expect_error_register(32'h1 << ERR_BAD_TAG, "ERROR after an ERROR_CLEAR cut by presetn");
       check_snapshot("clk state kept through presetn");
       reg_write(REG_CTRL, 32'h1);
       expect_irq(1'b1, "error kept through presetn");
@@ -2211,14 +2991,136 @@ package wdec_tb_env;
         base += WORDS;
       end
       wait_drained(6000, "traffic on tables 0, 2 and 7");
+
+      // Write commands of 0 while CLK_RESET reads 1, which must be accepted and start nothing. Then write
+      // SNAPSHOT in the first pclk cycle after rst_n rises, which must be refused and keep the old copies.
+      note("resets: commands of 0 in clk reset, then SNAPSHOT in the first pclk cycle after rst_n rises");
+      check_snapshot("before a short rst_n");
+      reg_read(REG_CHUNKS_DONE, done_copy);
+      if (done_copy == 0) begin
+        $fatal(1, "bench: no chunk was done before the short rst_n");
+      end
+      clk_reset_assert();
+      for (int polls = 0; polls < 20; polls++) begin
+        reg_read(REG_STATUS, data);
+        if (data[STATUS_CLK_RESET]) begin
+          break;
+        end
+      end
+      if (data[STATUS_CLK_RESET] !== 1'b1) begin
+        fail($sformatf("STATUS %h: CLK_RESET did not read 1 in clk reset", data));
+      end
+      reg_write(REG_TABLE_LOAD, 32'h0);
+      reg_write(REG_SNAPSHOT, 32'h0);
+      reg_write(REG_ERROR_CLEAR, 32'h0);
+      reg_expect(REG_STATUS, 32'h1, 32'hF, "STATUS after commands of 0 in clk reset");
+      clk_cycles(10);
+      fork
+        clk_reset_release();
+        begin
+          @(posedge bus.rst_n);
+          apb_free_at = -1.0;
+          @(posedge bus.pclk);
+          #1.0;
+          apb_free_at = $realtime;
+          apb_access(1'b1, REG_SNAPSHOT, 32'h1, 4'hF, data, error);
+          if (error !== 1'b1) begin
+            fail("SNAPSHOT written in the first pclk cycle after rst_n rose was not refused");
+          end
+        end
+      join
+      wait_status_clear(STATUS_CLK_RESET, "clk domain after a short rst_n");
+      reg_expect(REG_STATUS, 32'h0, 32'hF, "STATUS after a SNAPSHOT refused in the first cycle after rst_n");
+      reg_expect(REG_CHUNKS_DONE, done_copy, '1, "CHUNKS_DONE copy after a SNAPSHOT refused in the first cycle after rst_n");
       check_snapshot("resets");
     endtask
+
+    longint log_base [3];
+
+    task automatic start_event_log();
+      log_base[0] = words_out;
+      log_base[1] = chunks_done;
+      log_base[2] = chunks_dropped;
+      word_log.delete();
+      done_log.delete();
+      drop_log.delete();
+      logging = 1'b1;
+    endtask
+
+    // Count the logged words (0), completed chunks (1) or drops (2) up to a cycle, on top of the base
+    function automatic longint logged_by(int kind, longint last);
+      longint count;
+      count = log_base[kind];
+      case (kind)
+        0: foreach (word_log[i]) count += word_log[i] <= last;
+        1: foreach (done_log[i]) count += done_log[i] <= last;
+        default: foreach (drop_log[i]) count += drop_log[i] <= last;
+      endcase
+      return count;
+    endfunction
+
+    // Take a snapshot while chunks flow, and look for one clk cycle t, between the write and the fall of
+    // SNAPSHOT_BUSY, that explains all the copies. WORDS_OUT holds the words that transferred by cycle t - 6,
+    // CHUNKS_DONE the chunks whose last word did by t - 7, and CHUNKS_DROPPED at most the drops decided by
+    // beats that transferred by t - 4, since a deciding beat can wait inside the block.
+    task automatic snapshot_in_traffic(string what, output logic [31:0] words, output logic [31:0] done);
+      logic [31:0] dropped;
+      longint written;
+      longint cleared;
+      bit found;
+      reg_write(REG_SNAPSHOT, 32'h1);
+      written = cycle - 2;
+      wait_status_clear(STATUS_SNAPSHOT_BUSY, what);
+      cleared = cycle;
+      reg_read(REG_WORDS_OUT, words);
+      reg_read(REG_CHUNKS_DONE, done);
+      reg_read(REG_CHUNKS_DROPPED, dropped);
+      found = 1'b0;
+      for (longint t = written; t <= cleared && !found; t++) begin
+        if (words == logged_by(0, t - 6) && done == logged_by(1, t - 7) && dropped <= logged_by(2, t - 4)) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("%s: WORDS_OUT %0d, CHUNKS_DONE %0d, CHUNKS_DROPPED %0d fit no single cycle from %0d to %0d (words %0d to %0d, chunks %0d to %0d)",
+                       what, words, done, dropped, written, cleared, logged_by(0, written - 6), logged_by(0, cleared - 6),
+                       logged_by(1, written - 7), logged_by(1, cleared - 7)));
+      end
+    endtask
+
+    // Build a one-beat packet whose header fails the tag, mode or length check
+    function automatic chunk bad_header(int kind);
+      chunk c;
+      logic [BEAT_BITS-1:0] header;
+      c = new(next_chunk_id++);
+      header = random_beat();
+      header[TAG_LSB +: 8] = kind == 0 ? 8'h5C : HEADER_TAG;
+      header[MODE_LSB +: 2] = kind == 1 ? 2'd3 : MODE_RAW;
+      header[LENGTH_LSB +: LENGTH_BITS] = 1000;
+      c.beat.push_back(header);
+      c.last.push_back(1'b1);
+      case (kind)
+        0: c.label = "bad tag";
+        1: c.label = "mode 3";
+        default: c.label = "raw length 1000";
+      endcase
+      c.predict(table_valid_model);
+      return c;
+    endfunction
 
     task automatic run_backpressure();
       exponent_mix mix;
       code_table table_image;
       chunk c;
       longint accepted;
+      longint pulses_before;
+      longint headers_before;
+      longint meets_before;
+      longint start;
+      chunk group [$];
+      logic [31:0] words;
+      logic [31:0] done;
+      int split;
       int base;
       mix = normal_mix(120, 32);
       table_image = new();
@@ -2242,6 +3144,23 @@ package wdec_tb_env;
           fail($sformatf("%s still has beats to send after 1500 cycles; capture must not wait for the output",
                          in_flight[i].name()));
         end
+      end
+
+      // A bad header without a credit takes no slot, so it must be dropped at once and return a credit
+      c = bad_header(0);
+      c.no_credit = 1'b1;
+      c.label = "bad tag without a credit";
+      start = cycle;
+      feed.push_front(c);
+      while (!c.complete && cycle - start < 50) begin
+        @(posedge bus.clk);
+      end
+      if (!c.complete || c.header_cycle - start > 3) begin
+        fail($sformatf("%s waited %0d cycles with every slot taken", c.name(), cycle - start));
+      end
+      clk_cycles(20);
+      if (credits != 0) begin
+        fail($sformatf("%0d credits after a bad header without a credit was dropped, expected 0", credits));
       end
 
       // offer one header without a credit, which must wait for a slot
@@ -2282,6 +3201,132 @@ package wdec_tb_env;
         feed.push_back(c);
       end
       wait_drained(4000, "trickling chunks");
+
+      // Send good chunks on three TIDs and a stream of single-beat bad headers on the other five, with the
+      // output at 100%. The bad headers go without credits. Sent with credits, they are paced by the
+      // returns of completions and miss the completion cycles at the dispatcher. Without, some drops meet
+      // completions there, and credit pulses meet header transfers at the port. Every header must come
+      // back as exactly one credit pulse.
+      note("backpressure: 12 good chunks and TLAST drops on three TIDs beside 400 single-beat bad headers");
+      pulses_before = credit_pulses;
+      headers_before = headers_accepted;
+      meets_before = header_credit_meets;
+      for (int i = 0; i < 12; i++) begin
+        c = make_chunk(mix, 0, base);
+        base += WORDS;
+        if (i % 4 == 3) begin
+          c.label = "TLAST on beat 2";
+          c.beat = c.beat[0:2];
+          c.last = c.last[0:2];
+          c.last[2] = 1'b1;
+          c.predict(table_valid_model);
+        end
+        send(i % 3, c);
+      end
+      for (int i = 0; i < 400; i++) begin
+        c = bad_header(i % 3);
+        c.no_credit = 1'b1;
+        send(3 + i % 5, c);
+      end
+      start_event_log();
+      fork
+        wait_drained(12000, "credit returns against headers");
+        begin
+          clk_cycles(60);
+          for (int i = 0; i < 4; i++) begin
+            snapshot_in_traffic($sformatf("snapshot %0d among the credit returns", i + 1), words, done);
+          end
+        end
+      join
+      logging = 1'b0;
+      note($sformatf("backpressure: %0d headers, %0d credit pulses, %0d pulses in the cycle of a header transfer",
+                     headers_accepted - headers_before, credit_pulses - pulses_before, header_credit_meets - meets_before));
+      if (credit_pulses - pulses_before != headers_accepted - headers_before) begin
+        fail($sformatf("%0d s_axis_credit pulses returned for %0d headers", credit_pulses - pulses_before,
+                       headers_accepted - headers_before));
+      end
+      if (header_credit_meets == meets_before) begin
+        fail("no s_axis_credit pulse came in the cycle of a header transfer");
+      end
+      expect_error_register((32'h1 << ERR_BAD_TAG) | (32'h1 << ERR_BAD_MODE) | (32'h1 << ERR_BAD_LENGTH) |
+                            (32'h1 << ERR_EARLY_TLAST), "credit returns against headers");
+      clear_errors((32'h1 << ERR_BAD_TAG) | (32'h1 << ERR_BAD_MODE) | (32'h1 << ERR_BAD_LENGTH) |
+                   (32'h1 << ERR_EARLY_TLAST), "credit returns against headers");
+
+      // Fill every slot with the output held, then send each of four headers with the credit that a
+      // completion returns. The slot behind a credit is free by its pulse, so the header and the two beats
+      // after it must transfer within three cycles, one of them for the slot rule.
+      note("backpressure: four headers sent on the credits of the first completions after every slot was taken");
+      sink_stop = 1'b1;
+      for (int i = 0; i < CREDITS; i++) begin
+        feed.push_back(make_chunk(mix, 0, base));
+        base += WORDS;
+      end
+      start = cycle;
+      while ((!source_idle() || credits != 0) && cycle - start < 3000) begin
+        @(posedge bus.clk);
+      end
+      group.delete();
+      for (int i = 0; i < 4; i++) begin
+        c = make_chunk(mix, 0, base);
+        base += WORDS;
+        c.tid = i;
+        c.label = "sent on a returned credit";
+        group.push_back(c);
+        queue_beats(c, 0, 2);
+      end
+      clk_cycles(50);
+      sink_stop = 1'b0;
+      foreach (group[i]) begin
+        while (group[i].beat_cycle.size() < 3) begin
+          @(posedge bus.clk);
+        end
+        if (group[i].beat_cycle[2] - group[i].beat_cycle[0] > 3) begin
+          fail($sformatf("%s: header and two beats took %0d cycles, so the header waited for its slot",
+                         group[i].name(), group[i].beat_cycle[2] - group[i].beat_cycle[0] + 1));
+        end
+      end
+      note($sformatf("backpressure: header to second beat in %0d, %0d, %0d and %0d cycles",
+                     group[0].beat_cycle[2] - group[0].beat_cycle[0], group[1].beat_cycle[2] - group[1].beat_cycle[0],
+                     group[2].beat_cycle[2] - group[2].beat_cycle[0], group[3].beat_cycle[2] - group[3].beat_cycle[0]));
+      foreach (group[i]) begin
+        queue_beats(group[i], 3, group[i].beat.size() - 1);
+      end
+      wait_drained(8000, "headers sent on returned credits");
+
+      // Hold the last word of a chunk and release it at a sweep of offsets around a snapshot, so that some
+      // snapshot edge falls after the word counts in WORDS_OUT and before its chunk counts in CHUNKS_DONE.
+      note("backpressure: the last word of a chunk released at 13 offsets around a snapshot");
+      split = 0;
+      for (int offset = 24; offset <= 36; offset++) begin
+        c = make_chunk(mix, 0, base);
+        base += WORDS;
+        c.label = $sformatf("last word released %0d cycles after a pclk edge", offset);
+        sink_hold = c;
+        send(0, c);
+        while (c.next_word < WORDS - 1) begin
+          @(posedge bus.clk);
+        end
+        clk_cycles(40);
+        start_event_log();
+        @(posedge bus.pclk);
+        fork
+          snapshot_in_traffic(c.label, words, done);
+          begin
+            clk_cycles(offset);
+            sink_hold = null;
+          end
+        join
+        logging = 1'b0;
+        if (words == log_base[0] + 1 && done == log_base[1]) begin
+          split++;
+        end
+        wait_drained(2000, c.label);
+      end
+      if (split == 0) begin
+        fail("no snapshot of the sweep held the last word without its chunk");
+      end
+      note($sformatf("backpressure: %0d snapshots held the last word without its chunk", split));
       check_snapshot("backpressure");
     endtask
 
@@ -2486,7 +3531,7 @@ package wdec_tb_env;
         "sizes": watchdog_cycles = 30000;
         "order": watchdog_cycles = 40000;
         "tables": watchdog_cycles = 60000;
-        "errors": watchdog_cycles = 60000;
+        "errors": watchdog_cycles = 80000;
         "resets": watchdog_cycles = 40000;
         "backpressure": watchdog_cycles = 40000;
         "model": watchdog_cycles = 100000;

@@ -415,6 +415,7 @@ package wdec_tb_pkg;
     chunk waits_on [$];
     chunk alternative;
     int version;
+    longint beat_cycle [$];
 
     function new(int number);
       id = number;
