@@ -76,10 +76,10 @@ index 0000000..a4824ac
 +
 +endmodule
 diff --git a/tb/wdec_tb_env.sv b/tb/wdec_tb_env.sv
-index ef8d012..72126dc 100644
+index dbb6c54..230acc3 100644
 --- a/tb/wdec_tb_env.sv
 +++ b/tb/wdec_tb_env.sv
-@@ -3502,6 +3502,257 @@ package wdec_tb_env;
+@@ -3506,6 +3506,257 @@ package wdec_tb_env;
        end
      endtask
  
@@ -337,7 +337,7 @@ index ef8d012..72126dc 100644
      // main sequence
  
      task automatic main();
-@@ -3531,6 +3782,7 @@ package wdec_tb_env;
+@@ -3535,6 +3786,7 @@ package wdec_tb_env;
          "resets": watchdog_cycles = 40000;
          "backpressure": watchdog_cycles = 40000;
          "model": watchdog_cycles = 100000;
@@ -345,7 +345,7 @@ index ef8d012..72126dc 100644
          default: begin
            fail($sformatf("no run named %s", test_name));
            $fatal(1, "unknown run");
-@@ -3553,6 +3805,7 @@ package wdec_tb_env;
+@@ -3557,6 +3809,7 @@ package wdec_tb_env;
          "resets": run_resets();
          "backpressure": run_backpressure();
          "model": run_model();
