@@ -170,3 +170,100 @@ not exist yet is marked open.
        one idle cycle at the switch, and the pointer restart stays inside the loop
        budget.
      - runs workload and sizes, and ``runs/place-2.rst`` for the pointer loop
+
+Reset fix of release 1.1
+------------------------
+
+Release 1.0 let a reset of one domain alone break the hold that the command crossings
+rest on. The fix, the quiet period after a ``clk`` reset and the delayed reset of the
+command data in ``pclk``, is stated in *WDEC interface* (section Commands across a
+reset) and carried by the RTL patch of ECO 1. It was reviewed by working the reset cases
+of both domains through it, ``presetn`` alone and both resets included, on a small
+simulation of the control block with a model of the dispatcher's injection. Rows RF-1
+and RF-2 are the fault itself, and RF-3 to RF-9 come from that review. The run
+``handshake`` belongs to the ECO's test patch, and ``runs/eco1-fault-1.rst`` records it
+failing on release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - RF-1
+     - high
+     - ``rst_n`` alone for 16 cycles, 9 ``clk`` cycles after a ``SNAPSHOT`` write. The
+       ``pclk`` synchronizer takes the short acknowledge, the ``clk`` domain leaves
+       reset with the request still high and reloads the snapshot bank 1.4 ns before
+       the ``pclk`` copy edge.
+     - The ``clk`` domain takes no command for 64 cycles after its reset, which
+       outlasts the two ``pclk`` cycles in which a cut acknowledge can still be
+       copied.
+     - run handshake (assertion ``a_snapshot_bank``), ``runs/eco1-fault-1.rst``
+   * - RF-2
+     - high
+     - ``presetn`` alone at the edge after a ``TABLE_LOAD`` or ``ERROR_CLEAR`` write.
+       ``TABLE_INDEX``, the staging area and the clear mask reset at the same
+       ``pclk`` edge as the request falls, while the ``clk`` synchronizer still
+       holds the request.
+     - The command data resets one ``pclk`` edge after the requests have fallen.
+     - runs handshake and resets (assertions ``a_table_index``, ``a_stage`` and
+       ``a_clear_mask``)
+   * - RF-3
+     - high
+     - ``presetn`` falls just before a ``pclk`` edge, so the new data reset flop takes
+       it one edge before the request flops do. With a data reset one cycle after
+       the reset alone, the request and its data changed at the same edge again
+       (seen with 200 ps of modelled reset skew at clock ratios of 6, 11 and 21).
+     - The data reset waits for the load and clear requests to read 0, so it comes at
+       least one edge after they fall, however the reset arrives.
+     - open in the testbench, which has no reset skew. The review's skew model showed
+       no change of held data with this fix.
+   * - RF-4
+     - medium
+     - The busy bound after ``rst_n`` alone was given as 12 ``pclk`` cycles for every
+       ratio, but it is 71 ``clk`` cycles and five ``pclk`` cycles (16.6 ``pclk``
+       cycles measured at a ratio of 6).
+     - The interface document gives the formula, and 12 ``pclk`` cycles only for the
+       specified clocks.
+     - run handshake, at the specified clocks only
+   * - RF-5
+     - medium
+     - ``presetn`` alone during a reload of an index that is already valid.
+       ``TABLE_VALID`` is 1 whether or not the load acted, so a snapshot cannot tell.
+     - The interface document says so, and that the table is loaded again, which is
+       harmless.
+     - none, a statement only
+   * - RF-6
+     - low
+     - The new flops (the quiet count and the data reset) join no scan chain in the
+       ECO, so the gating of command starts by the quiet period is not testable by
+       scan.
+     - Accepted for the ECO and listed in the release notes.
+     - scan shift check on the ECO's layout (the chains are unchanged)
+   * - RF-7
+     - low
+     - A write to ``STAGE``, ``TABLE_INDEX`` or ``ERROR_CLEAR`` in the access phase at
+       the first edge of ``presetn`` is stored for a cycle before the delayed reset
+       clears it.
+     - No hazard, because such writes are taken only while their busy bit is 0. The
+       interface document says so.
+     - run resets (``presetn`` during an access phase)
+   * - RF-8
+     - low
+     - Statements without their reference points: the 67th edge holds for a request
+       already waiting, the five ``clk`` cycles count the crossing delay, and the
+       ratios of 6 to 21 are safe figures rather than limits.
+     - Reworded in the interface document.
+     - none, wording
+   * - RF-9
+     - low
+     - No register says whether a snapshot cut by ``rst_n`` holds the counts from
+       before or after the reset, and a ``rst_n`` pulse of the minimum width can end
+       before ``STATUS.CLK_RESET`` samples it.
+     - Both stated in the interface document. The snapshot is still taken exactly
+       once.
+     - run handshake (one snapshot, before or after)
