@@ -177,13 +177,13 @@ $(eval $(call level_rules,wdec_lane,lane,,,,,clk,$(LANE_RTL)))
 $(eval $(call level_rules,wdec_top,top,wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,clk pclk,$(TOP_RTL),$(LANE)/final/wdec_lane.gds))
 
 # Sign-off of every level from the sources: the lane first, then the top on the lane's views, and
-# then the project's own checks where their make include is present
+# then the project's own checks
 signoff:
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(MAKE) lane-signoff || status=1; \
 	$(MAKE) top-signoff || status=1; \
-	$(if $(wildcard checks.mk),$(MAKE) checks || status=1;) \
+	$(MAKE) checks || status=1; \
 	exit $$status
 
 # Testbench on the RTL, one test at a time
@@ -205,8 +205,8 @@ ci-floorplan: lane-check
 clean:
 	rm -rf $(LANE) $(TOP) $(STAMPS)
 
-# Checks of the project's own scripts, where their make include is present
--include checks.mk
+# Checks of the project's own scripts
+include checks.mk
 
 # Continuous integration targets
 include ci.mk
