@@ -24,3 +24,9 @@ endef
 # The router's hold repair names the buffers it adds hold1, hold2 and so on. The digit keeps
 # registers that the RTL calls hold out of the count.
 HOLD_PATTERN := hold[0-9]*
+
+# Messages that may stand in the log of an SDC view's session, each with its reason:
+# LPN-0068  The session reads no LEF, because it only times the view netlist.
+# STA-3793  The top's functional mode holds the lanes' scan_en pins at 0, and the lane's views are
+#           written with scan_en free, as for the layout runs.
+SDC_VIEW_ALLOW := LPN-0068 STA-3793
