@@ -124,7 +124,7 @@ $(BUILD)/$(1)/images/$(1).png: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/im
 	test -s $$@
 
 # Hand-off views: LEF and one Liberty view a corner, each from a session of its own on the final
-# layout, and copies of the GDS, netlist, parasitics and constraints
+# layout, and copies of the GDS, netlist and parasitics
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/write_views.tcl)
 	mkdir -p $$(@D)
 	$$(call run_session,$(1),write_views.tcl,views_lef,$(4),VIEW=lef)
@@ -134,9 +134,13 @@ $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/w
 $(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/final/$(1).def
 	mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final/$(1)_$$*.spef $$@
-$(BUILD)/$(1)/views/$(1)_%.sdc: constraints/$(1)_%.sdc
+# Constraints of one mode as read on the final layout, with the port budgets' reference pins written
+# out, then read alone on the level's views
+$(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1)_SS.spef \
+    $(call stamp,flow/write_sdc.tcl constraints/$(1)_%.sdc scripts/sdc_view.tcl scripts/sdc_view.py) $(5)
 	mkdir -p $$(@D)
-	cp $$< $$@
+	$$(call run_session,$(1),write_sdc.tcl,views_$$*,$(4),MODE=$$* MODE_SDC=$(CURDIR)/constraints/$(1)_$$*.sdc)
+	$$(call sdc_view_check,$(BUILD)/$(1)/logs/sdc_view,$(1),$$*,$$(@D),$(4),$(BUILD)/$(1)/logs/sdc_view/$(1)_$$*.txt)
 $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final/$(1).def
 	mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final/$(1).v $$@

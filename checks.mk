@@ -33,7 +33,7 @@ TOTAL_IR_PCT := 3.0
 
 # Checks in the order of the summary
 CELL_CHECKS := cells-lane-synth cells-lane-place cells-lane-final cells-top-synth cells-top-place cells-top-final
-CHECK_NAMES := scan-lane scan-top reset-x flat-timing outline-lane outline-top $(CELL_CHECKS) ir-split
+CHECK_NAMES := scan-lane scan-top reset-x flat-timing outline-lane outline-top $(CELL_CHECKS) ir-split sdc-views
 
 .PHONY: checks check-scan check-outline check-cells check-flat-timing-smoke $(addprefix check-,$(CHECK_NAMES))
 
@@ -167,3 +167,37 @@ check-ir-split:
 	python3 scripts/ir_split.py --lane $(SIGNOFF_LANE_REPORT) --top $(SIGNOFF_TOP_REPORT) \
 	    --lane-limit $(LANE_IR_PCT) --top-limit $(TOP_IR_PCT) --total-limit $(TOTAL_IR_PCT) \
 	    --result $(RESULTS)/ir-split.txt
+
+# SDC views, each read alone at the slow corner on its level's view netlist and SPEF, the kit's cells
+# and, at the top, the lane's slow view. One input budget of each view is timed into a register.
+LANE_VIEWS_DIR ?= $(LANE)/views
+TOP_VIEWS_DIR ?= $(TOP)/views
+SDC_VIEW_MODES := func shift
+SDC_VIEW_PORTS_wdec_lane := bc_data[*]
+SDC_VIEW_PORTS_wdec_top := s_axis_tdata[*]
+
+# Views folder and block Liberty of a level
+sdc_view_dir = $(if $(filter wdec_lane,$(1)),$(LANE_VIEWS_DIR),$(TOP_VIEWS_DIR))
+sdc_view_blocks = $(if $(filter wdec_top,$(1)),$(LANE_VIEWS_DIR)/wdec_lane_SS.lib)
+
+# One session: folder, level, mode, views folder, block Liberty
+define sdc_view_session
+rm -rf $(strip $(1)) && mkdir -p $(strip $(1)) && $(call layout_session,scripts/sdc_view.tcl, \
+    FLOW_DIR=$(CURDIR)/flow LEVEL=$(2) MODE=$(3) NETLIST=$(strip $(4))/$(2).v SPEF=$(strip $(4))/$(2)_SS.spef SDC_VIEW=$(strip $(4))/$(2)_$(3).sdc \
+    BLOCK_LIBS="$(strip $(5))" PORTS='$(SDC_VIEW_PORTS_$(2))' REPORT=$(strip $(1))/report.txt,$(strip $(1))/session.log) || true;
+endef
+
+# Sessions and verdict of one level's views: folder, level, modes, views folder, block Liberty, result
+define sdc_view_check
+$(foreach mode,$(3),$(call sdc_view_session,$(1)/$(2)_$(mode),$(2),$(mode),$(4),$(5)))
+python3 scripts/sdc_view.py $(foreach mode,$(3),--view $(4)/$(2)_$(mode).sdc $(1)/$(2)_$(mode)) \
+    $(addprefix --allow ,$(SDC_VIEW_ALLOW)) --name sdc-view-$(2) --result $(6)
+endef
+
+check-sdc-views:
+	rm -rf $(CHECKS)/sdc_views $(RESULTS)/sdc-views.txt && mkdir -p $(RESULTS)
+	$(foreach level,wdec_lane wdec_top,$(foreach mode,$(SDC_VIEW_MODES),$(call sdc_view_session, \
+	    $(CHECKS)/sdc_views/$(level)_$(mode),$(level),$(mode),$(call sdc_view_dir,$(level)),$(call sdc_view_blocks,$(level)))))
+	python3 scripts/sdc_view.py $(foreach level,wdec_lane wdec_top,$(foreach mode,$(SDC_VIEW_MODES), \
+	    --view $(call sdc_view_dir,$(level))/$(level)_$(mode).sdc $(CHECKS)/sdc_views/$(level)_$(mode))) \
+	    $(addprefix --allow ,$(SDC_VIEW_ALLOW)) --name sdc-views --result $(RESULTS)/sdc-views.txt

@@ -41,7 +41,8 @@ signed off on, and you need them only to rebuild the top.
    * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics of the routed design at each corner
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - Constraints of the two modes (see `Port timing`_ and `Scan`_)
+     - Constraints of the two modes as read on the final layout, with the reference pin
+       of every port budget named (see `Port timing`_ and `Scan`_)
    * - ``<level>_cells.rpt``
      - Cell usage of the final netlist by cell, Vt flavour and origin (clock tree,
        setup, slew and hold repair, port buffers), with the SLVT and hold-fix shares
@@ -289,10 +290,28 @@ The block's timing assumes each input driven by a ``BUFx4_ASAP7_75t_R`` and each
 loaded with 10 fF. ``rst_n`` and ``presetn`` are asynchronous. Their wires inside the
 block are bounded to one ``clk`` period and carry no input delay.
 
-The SDC views express the budgets with a reference pin at the mean clock arrival, which
-the procedure ``at_mean_arrival`` of the sign-off command's SDC helper picks from the
-layout (``/opt/signoff/sdc.tcl``). You need that helper at that path to read the SDC
-views, or you replace the procedure by the clock's mean arrival given below.
+The SDC views express each budget against a reference pin, the clock pin of the register
+whose clock arrives nearest the mean arrival at the slow corner. ``make views`` reads each
+mode's constraints on the final layout with the extracted parasitics and the built tree,
+and writes them out as read, so a view names its reference pins and needs no other file.
+The views list every port on its own line and carry no comments. Times are in ps and
+capacitances in fF, the units of the kit's Liberty.
+
+=========  ==============================================================================
+Level      Reference pins
+=========  ==============================================================================
+wdec_top   ``clk``: ``u_in_skid.spare_data[499]$_DFF_P_/CLK``, ``pclk``:
+           ``u_control.u_apb.u_stage.g_word[13].g_byte[1].byte_value[4]$_DFF_P_/CLK``
+wdec_lane  ``clk``: ``u_decode.u_assemble.gen_raw[0].value_n[39]$_DFF_P_/CLK``
+=========  ==============================================================================
+
+Sign-off picks the reference pin at each corner on its own, so at the fast corner its pin
+can differ from the one in the views. Before each view is kept, the project's SDC view check
+reads it in a fresh session with nothing but the view netlist, the slow-corner SPEF, the
+kit's slow Liberty and, at the top, the lane's slow view. It fails on any error, warning
+or unresolved name, and times one input budget into a register. In run handoff-1 the
+``func`` view of the top timed ``s_axis_tdata[36]`` to ``u_in_skid.head_data[36]`` with
++55.0 ps of setup slack at the slow corner.
 
 The Liberty views time every arc from the ``clk`` or ``pclk`` port, so they contain the
 block's insertion delay. Use them for the chip's timing, and the SDC views to see how the

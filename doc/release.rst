@@ -78,7 +78,9 @@ not covered:
   hand on these layouts (signoff-3) and found no marker.
 * There are no capture-mode constraints, so ``scan_en`` is timed in the shift mode only and
   capture must run at the shift rate.
-* The SDC views need the sign-off command's SDC helper at ``/opt/signoff/sdc.tcl``.
+* The SDC views of this release need the sign-off command's SDC helper at
+  ``/opt/signoff/sdc.tcl``. ``make views`` now writes them with every reference pin named,
+  so views built after the release need no other file (run record handoff-1).
 * The mutant checks pass their bars with survivors (three at the lane, one at the top), and one
   lane mutant is caught only through the lane's buffer allocation and credit timing.
 
