@@ -481,7 +481,39 @@ outside the block's budget.
 The power is taken at the typical corner over the sign-off workload (4,422.7 ns of
 simulated traffic). Of the 246.0 mW, the six lanes take 228.4 mW and the top's own logic
 about 17.6 mW, 2.5 mW of it in the clock tree. An earlier sign-off of the top, top-full-7,
-gave 245.1 mW before the top's final repair. Every SRAM is assumed to draw 3 mW.
+gave 245.1 mW before the top's final repair.
+
+Each SRAM is counted at 6.09 mW. Sign-off takes the power of its Liberty view at the
+workload's activity, 3.09 mW, and adds the 3 mW for each SRAM that the limits set
+(``power.macro_mw``). The lane's IR check draws the same 6.09 mW at each SRAM. The split of
+one lane below comes from the power-only sign-off run handoff-power-lane on the layouts of
+release-1, which gave the same 38.07 mW and 0.69% as release-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of one lane, handoff-power-lane
+     - Power
+     - Share
+   * - Five SRAMs, Liberty power at the workload
+     - 15.46 mW
+     - 40.6%
+   * - Five SRAMs, 3 mW each added by the limits
+     - 15.00 mW
+     - 39.4%
+   * - Lane logic (clock tree 2.34, registers 3.10, other cells 2.17 mW)
+     - 7.61 mW
+     - 20.0%
+   * - Whole lane
+     - 38.07 mW
+     - 100%
+
+The top counts each lane at its own run's 38.07 mW, so across the block the 30 SRAMs count
+182.8 mW of the 246.0 mW, 90.0 mW of it from the 3 mW added for each. The top's own cells
+alone draw 17.61 mW, 2.53 mW of it in the clock tree, in the power-only run
+handoff-power-top. That run found no lane run that passed sign-off and so counted the lanes
+at 0 mW, which also leaves its IR drop (0.53%) without the lanes' current.
 
 
 What is an estimate
@@ -493,8 +525,9 @@ What is an estimate
 * The top is signed off on the lane's abstracts: the lane's Liberty, LEF and GDS. The
   project's own flat timing reads the lanes' netlists and parasitics and confirms
   setup and hold across the boundary, but sign-off itself did not time the block flat.
-* The power and IR figures rest on the 3 mW assumed for each of the 30 SRAMs, which have
-  no power view.
+* The power and IR figures count each of the 30 SRAMs at 6.09 mW, the 3.09 mW that its
+  typical-only Liberty view gives at the workload and 3 mW that the limits add, so these
+  figures are estimates.
 
 
 Cell list

@@ -71,7 +71,10 @@ not covered:
   10% derate.
 * The top is signed off on the lane's abstracts. The project's flat timing check reads the
   lanes' netlists and parasitics, but sign-off did not time the block flat.
-* Power and IR drop assume 3 mW for each of the 30 SRAMs, which have no power view.
+* Power and IR drop count each of the 30 SRAMs at 6.09 mW, the 3.09 mW of its Liberty view
+  at the workload and the 3 mW that the limits add. The power-only run handoff-power-lane
+  on the release's lane layout gave the same 38.07 mW, of which the five SRAMs take
+  30.46 mW.
 * Hold at the top's fast corner is met by 3.4 ps in sign-off, and the top's IR drop uses 1.87%
   of its 2.0% share.
 * The sign-off DRC samples its windows. Rule V0.M1.AUX.3 was run over both whole GDS files by

@@ -425,7 +425,8 @@ to M8 on both sides of it.
 
 The requirement of 3% static IR drop per rail is shared between the levels, because
 their drops add. The lane gets 1.0% (6.3 mV at 0.63 V) and the top 2.0% (12.6 mV).
-Each macro is taken to draw 3 mW.
+Sign-off counts each SRAM at the power of its Liberty view at the workload, 3.09 mW in run
+handoff-power-lane, plus the 3 mW for each SRAM that the limits add, 6.09 mW in all.
 
 
 Clock tree
