@@ -38,6 +38,7 @@ TOP := $(BUILD)/wdec_top
 CORNERS := SS TT FF
 LANE_VIEWS := $(LANE)/views/wdec_lane.lef $(foreach corner,$(CORNERS),$(LANE)/views/wdec_lane_$(corner).lib)
 SIGNOFF_CORES ?= 4
+SIGNOFF_ARGS ?=
 
 # Content stamps of the sources, kept with the lane. A stamp is rewritten only when its file's content
 # changes, so a stage is redone when what it reads changes, not when a file is merely saved again.
@@ -174,7 +175,7 @@ $(2)-check: $(BUILD)/$(1)/reports/floorplan.json
 $(2)-equiv: $(BUILD)/$(1)/6_place.odb
 	$$(call check_equivalence,$(1),$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/6_place.v,$(BUILD)/$(1)/synth,$(3),$(7),$(8))
 $(2)-signoff: $(BUILD)/$(1)/final/$(1).gds $(2)-views
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1) 2>&1 | tee $(BUILD)/signoff/$(1).log
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1) 2>&1 | tee $(BUILD)/signoff/$(1).log
 endef
 
 $(eval $(call level_rules,wdec_lane,lane,,,,,clk,$(LANE_RTL)))
