@@ -24,6 +24,11 @@ PNR_ALLOW ?= STA-1122 STA-1556 DRT-9890 ANT-9700 STA-3793
 # stand under --no-guess: the times at the lane's pins are guessed, which only steers optimization.
 SYNTH_ALLOW_BARE_BLOCKS := GUESS-236
 
+# Messages that a synthesis of RTL with assertion-only modules may stand under --no-guess: GUESS-109
+# names each assertion that is not built into gates, which is meant, since assertions are for the
+# simulator and the sign-off bench only.
+SYNTH_ALLOW_ASSERTIONS := GUESS-109
+
 # Synthesis of one level: top module, output folder, modules kept as black boxes, their Liberty, RTL.
 # The RTL is read from a copy in the output folder, so that the equivalence check reads the same text
 # while others edit rtl/. Under --no-guess an SDC command that fails or matches nothing ends the run
@@ -38,22 +43,25 @@ env FLOW_DIR=$(CURDIR)/flow SYNTH_TOP=$(1) SYNTH_OUT=$(2) \
     $(SYNTH_TOOL) --no-guess $(if $(3),--allow SV-003/cell-text) $(foreach code,$(SYNTH_ALLOW),--allow $(code)) --run-record $(2)/synth.run.json tools/synth.tcl 2>&1 | tee $(2)/synth.log
 endef
 
-# One stage script of the layout flow: level, stage script, netlist, Liberty and LEF of hardened blocks.
+# One stage script of the layout flow: level, stage script, netlist, Liberty and LEF of hardened blocks,
+# and optionally the level's folder (build/<level> by default) and more environment settings.
 # Under --no-guess a constraint that matches nothing, or anything else dropped or guessed, stops the run.
 define run_stage
-mkdir -p $(BUILD)/$(1)/logs
-env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) \
+mkdir -p $(or $(6),$(BUILD)/$(1))/logs
+env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(or $(6),$(BUILD)/$(1)) \
     SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc DONT_USE=$(DONT_USE) NETLIST=$(3) BLOCK_LIBS="$(4)" BLOCK_LEFS="$(5)" \
-    STAGE_HOOK=$(CURDIR)/tools/laypnr_checks.tcl REPAIR_HOOK=$(CURDIR)/tools/laypnr_repair.tcl \
+    STAGE_HOOK=$(CURDIR)/tools/laypnr_checks.tcl REPAIR_HOOK=$(CURDIR)/tools/laypnr_repair.tcl $(7) \
     $(PNR_TOOL) --no-guess $(foreach code,$(PNR_ALLOW),--allow $(code)) -threads $(THREADS) -exit $(CURDIR)/flow/$(2) \
-    2>&1 | tee $(BUILD)/$(1)/logs/$(basename $(2)).log
+    2>&1 | tee $(or $(6),$(BUILD)/$(1))/logs/$(basename $(2)).log
 endef
 
-# One session of the layout tool on a script with the level's settings, as for views and reports
+# One session of the layout tool on a script with the level's settings, as for views and reports, and
+# optionally the level's folder
 define run_session
-env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) \
+mkdir -p $(or $(6),$(BUILD)/$(1))/logs
+env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(or $(6),$(BUILD)/$(1)) \
     SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc DONT_USE=$(DONT_USE) BLOCK_LIBS="$(4)" $(5) \
-    $(PNR_TOOL) -threads $(THREADS) -exit $(CURDIR)/flow/$(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+    $(PNR_TOOL) -threads $(THREADS) -exit $(CURDIR)/flow/$(2) 2>&1 | tee $(or $(6),$(BUILD)/$(1))/logs/$(3).log
 endef
 
 # Equivalence of a placed netlist with the RTL that synthesis read: level, folder, placed netlist,
