@@ -44,7 +44,8 @@ env FLOW_DIR=$(CURDIR)/flow SYNTH_TOP=$(1) SYNTH_OUT=$(2) \
 endef
 
 # One stage script of the layout flow: level, stage script, netlist, Liberty and LEF of hardened blocks,
-# and optionally the level's folder (build/<level> by default) and more environment settings.
+# and optionally the level's folder (build/<level> by default), more environment settings and the log's
+# name (the script's by default).
 # Under --no-guess a constraint that matches nothing, or anything else dropped or guessed, stops the run.
 define run_stage
 mkdir -p $(or $(6),$(BUILD)/$(1))/logs
@@ -52,7 +53,7 @@ env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(or $(6),$(BUILD)/$(1)) \
     SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc DONT_USE=$(DONT_USE) NETLIST=$(3) BLOCK_LIBS="$(4)" BLOCK_LEFS="$(5)" \
     STAGE_HOOK=$(CURDIR)/tools/laypnr_checks.tcl REPAIR_HOOK=$(CURDIR)/tools/laypnr_repair.tcl $(7) \
     $(PNR_TOOL) --no-guess $(foreach code,$(PNR_ALLOW),--allow $(code)) -threads $(THREADS) -exit $(CURDIR)/flow/$(2) \
-    2>&1 | tee $(or $(6),$(BUILD)/$(1))/logs/$(basename $(2)).log
+    2>&1 | tee $(or $(6),$(BUILD)/$(1))/logs/$(or $(8),$(basename $(2))).log
 endef
 
 # One session of the layout tool on a script with the level's settings, as for views and reports, and
