@@ -69,11 +69,11 @@ images: lane-image top-image
 $(CELLS)/dont_use.txt: scripts/cell_list.py
 	python3 scripts/cell_list.py $(CELLS)
 
-# GDS of a level from its final DEF: level, DEF, GDS, LEF and GDS of hardened blocks. The SRAMs have
-# no layout and stay black boxes.
+# GDS of a level from its final DEF: level, DEF, GDS, LEF and GDS of hardened blocks, and optionally the
+# level's folder. The SRAMs have no layout and stay black boxes.
 define merge_gds
 $(PYTHON_EXE) flow/merge_gds.py --tech $(MERGE_TECH) --def $(2) --top $(1) --lef $(MERGE_LEFS) $(4) \
-    --gds $(MERGE_CELL_GDS) $(5) --black-box $(MERGE_BLACK_BOXES) --out $(3) 2>&1 | tee $(BUILD)/$(1)/logs/merge_gds.log
+    --gds $(MERGE_CELL_GDS) $(5) --black-box $(MERGE_BLACK_BOXES) --out $(3) 2>&1 | tee $(or $(6),$(BUILD)/$(1))/logs/merge_gds.log
 endef
 
 # Stages of one level: level, short name, blocks, their Liberty, stamps of their views, their LEF,
@@ -112,64 +112,12 @@ $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/8_route.odb $(call stamp,flow/eco.tcl flo
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/9_eco.odb $(call stamp,flow/finish.tcl)
 	$$(call run_stage,$(1),finish.tcl,,$(4))
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/merge_gds.py) $(9)
-	$$(call merge_gds,$(1),$$<,$$@,$(6),$(9))
-
 $(BUILD)/$(1)/reports/floorplan.json: $(BUILD)/$(1)/6_place.odb $(call stamp,flow/report_floorplan.tcl)
 	$$(call run_session,$(1),report_floorplan.tcl,report_floorplan,$(4))
-
-$(BUILD)/$(1)/images/$(1).png: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/image.tcl)
-	mkdir -p $$(@D)
-	env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) BLOCK_LEFS="$(6)" QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/image.tcl 2>&1 | tee $(BUILD)/$(1)/logs/image.log
-	test -s $$@
-
-# Hand-off views: LEF and one Liberty view a corner, each from a session of its own on the final
-# layout, and copies of the GDS, netlist and parasitics
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/write_views.tcl)
-	mkdir -p $$(@D)
-	$$(call run_session,$(1),write_views.tcl,views_lef,$(4),VIEW=lef)
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/$(1).def $(call stamp,flow/write_views.tcl constraints/$(1)_func.sdc) $(5)
-	mkdir -p $$(@D)
-	$$(call run_session,$(1),write_views.tcl,views_$$*,$(4),VIEW=$$*)
-$(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/final/$(1).def
-	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final/$(1)_$$*.spef $$@
-# Constraints of one mode as read on the final layout, with the port budgets' reference pins written
-# out, then read alone on the level's views
-$(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1)_SS.spef \
-    $(call stamp,flow/write_sdc.tcl constraints/$(1)_%.sdc scripts/sdc_view.tcl scripts/sdc_view.py) $(5)
-	mkdir -p $$(@D)
-	$$(call run_session,$(1),write_sdc.tcl,views_$$*,$(4),MODE=$$* MODE_SDC=$(CURDIR)/constraints/$(1)_$$*.sdc)
-	$$(call sdc_view_check,$(BUILD)/$(1)/logs/sdc_view,$(1),$$*,$$(@D),$(4),$(BUILD)/$(1)/logs/sdc_view/$(1)_$$*.txt)
-$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final/$(1).def
-	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final/$(1).v $$@
-$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
-	mkdir -p $$(@D)
-	cp $$< $$@
-
-# Pin list and port summary of the abstract
-$(BUILD)/$(1)/views/$(1)_pins.csv: $(BUILD)/$(1)/views/$(1).lef scripts/pin_map.py
-	python3 scripts/pin_map.py $$< $(1) --csv $$@ --summary $(BUILD)/$(1)/views/$(1)_pins.txt \
-	    $$(if $$(RUN),--run $$(RUN)) > $(BUILD)/$(1)/logs/pins.log
-
-# Cell usage of the final netlist, with the clock tree and the repair and hold buffers
-$(BUILD)/$(1)/views/$(1)_cells.rpt: $(BUILD)/$(1)/final/$(1).def scripts/cell_usage.py scripts/cell_list.py $$(DONT_USE)
-	mkdir -p $$(@D) $(BUILD)/$(1)/logs
-	python3 scripts/cell_usage.py $(BUILD)/$(1)/final/$(1).v --dont-use $(DONT_USE) $(if $(3),--blackbox $(3)) \
-	    $$(if $$(HOLD_PATTERN),--hold-pattern '$$(HOLD_PATTERN)') $$(if $$(RUN),--run $$(RUN)) --report $$@ \
-	    > $(BUILD)/$(1)/logs/cells.log
 
 $(2)-synth: $(BUILD)/$(1)/synth/$(1).v
 $(2)-place: $(BUILD)/$(1)/6_place.odb
 $(2)-route: $(BUILD)/$(1)/final/$(1).def
-$(2)-gds: $(BUILD)/$(1)/final/$(1).gds
-$(2)-views: $(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
-	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef) \
-	$(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc) $(BUILD)/$(1)/views/$(1)_cells.rpt \
-	$(BUILD)/$(1)/views/$(1)_pins.csv
-$(2)-image: $(BUILD)/$(1)/images/$(1).png
 $(2)-check: $(BUILD)/$(1)/reports/floorplan.json
 	python3 scripts/check_floorplan.py $$< flow/$(1).tcl signoff/$(1).limits.toml
 $(2)-equiv: $(BUILD)/$(1)/6_place.odb
@@ -178,8 +126,67 @@ $(2)-signoff: $(BUILD)/$(1)/final/$(1).gds $(2)-views
 	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1) 2>&1 | tee $(BUILD)/signoff/$(1).log
 endef
 
+# Hand-off of one level from its final DEF: level, short name, folder, blocks, their Liberty, stamps of
+# their views, their LEF, their GDS
+define handoff_rules
+$(3)/final/$(1).gds: $(3)/final/$(1).def $(call stamp,flow/merge_gds.py) $(8)
+	$$(call merge_gds,$(1),$$<,$$@,$(7),$(8),$(3))
+
+$(3)/images/$(1).png: $(3)/final/$(1).def $(call stamp,flow/image.tcl)
+	mkdir -p $$(@D)
+	env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(3) BLOCK_LEFS="$(7)" QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/image.tcl 2>&1 | tee $(3)/logs/image.log
+	test -s $$@
+
+# Hand-off views: LEF and one Liberty view a corner, each from a session of its own on the final
+# layout, and copies of the GDS, netlist and parasitics
+$(3)/views/$(1).lef: $(3)/final/$(1).def $(call stamp,flow/write_views.tcl)
+	mkdir -p $$(@D)
+	$$(call run_session,$(1),write_views.tcl,views_lef,$(5),VIEW=lef,$(3))
+$(3)/views/$(1)_%.lib: $(3)/final/$(1).def $(call stamp,flow/write_views.tcl constraints/$(1)_func.sdc) $(6)
+	mkdir -p $$(@D)
+	$$(call run_session,$(1),write_views.tcl,views_$$*,$(5),VIEW=$$*,$(3))
+$(3)/views/$(1)_%.spef: $(3)/final/$(1).def
+	mkdir -p $$(@D)
+	cp $(3)/final/$(1)_$$*.spef $$@
+# Constraints of one mode as read on the final layout, with the port budgets' reference pins written
+# out, then read alone on the level's views
+$(3)/views/$(1)_%.sdc: $(3)/final/$(1).def $(3)/views/$(1).v $(3)/views/$(1)_SS.spef \
+    $(call stamp,flow/write_sdc.tcl constraints/$(1)_%.sdc scripts/sdc_view.tcl scripts/sdc_view.py) $(6)
+	mkdir -p $$(@D)
+	$$(call run_session,$(1),write_sdc.tcl,views_$$*,$(5),MODE=$$* MODE_SDC=$(CURDIR)/constraints/$(1)_$$*.sdc,$(3))
+	$$(call sdc_view_check,$(3)/logs/sdc_view,$(1),$$*,$$(@D),$(5),$(3)/logs/sdc_view/$(1)_$$*.txt)
+$(3)/views/$(1).v: $(3)/final/$(1).def
+	mkdir -p $$(@D)
+	cp $(3)/final/$(1).v $$@
+$(3)/views/$(1).gds: $(3)/final/$(1).gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# Pin list and port summary of the abstract
+$(3)/views/$(1)_pins.csv: $(3)/views/$(1).lef scripts/pin_map.py
+	python3 scripts/pin_map.py $$< $(1) --csv $$@ --summary $(3)/views/$(1)_pins.txt \
+	    $$(if $$(RUN),--run $$(RUN)) > $(3)/logs/pins.log
+
+# Cell usage of the final netlist, with the clock tree and the repair and hold buffers
+$(3)/views/$(1)_cells.rpt: $(3)/final/$(1).def scripts/cell_usage.py scripts/cell_list.py $$(DONT_USE)
+	mkdir -p $$(@D) $(3)/logs
+	python3 scripts/cell_usage.py $(3)/final/$(1).v --dont-use $(DONT_USE) $(if $(4),--blackbox $(4)) \
+	    $$(if $$(HOLD_PATTERN),--hold-pattern '$$(HOLD_PATTERN)') $$(if $$(RUN),--run $$(RUN)) --report $$@ \
+	    > $(3)/logs/cells.log
+
+$(2)-gds: $(3)/final/$(1).gds
+$(2)-views: $(3)/views/$(1).gds $(3)/views/$(1).lef $(3)/views/$(1).v \
+	$(foreach corner,$(CORNERS),$(3)/views/$(1)_$(corner).lib $(3)/views/$(1)_$(corner).spef) \
+	$(foreach mode,func shift,$(3)/views/$(1)_$(mode).sdc) $(3)/views/$(1)_cells.rpt \
+	$(3)/views/$(1)_pins.csv
+$(2)-image: $(3)/images/$(1).png
+endef
+
 $(eval $(call level_rules,wdec_lane,lane,,,,,clk,$(LANE_RTL)))
 $(eval $(call level_rules,wdec_top,top,wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,clk pclk,$(TOP_RTL),$(LANE)/final/wdec_lane.gds))
+$(eval $(call handoff_rules,wdec_lane,lane,$(LANE),,,,,))
+$(eval $(call handoff_rules,wdec_top,top,$(TOP),wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,$(LANE)/final/wdec_lane.gds))
 
 # Sign-off of every level from the sources: the lane first, then the top on the lane's views, and
 # then the project's own checks
@@ -209,6 +216,9 @@ ci-floorplan: lane-check
 
 clean:
 	rm -rf $(LANE) $(TOP) $(STAMPS)
+
+# Functional ECOs of the released top
+include eco.mk
 
 # Checks of the project's own scripts
 include checks.mk

@@ -1,0 +1,61 @@
+# Functional ECO 1 of the released top
+
+ECO1 := $(BUILD)/wdec_top_eco1
+ECO1_PATCHES := eco/rtl.patch $(wildcard eco/test.patch)
+ECO1_RTL := $(patsubst build/%,$(BUILD)/%,$(call design_files,wdec_top_eco1))
+ECO1_SOURCES := $(shell find rtl tb -type f | sort)
+ECO1_BLOCK_LIB := $(LANE)/views/wdec_lane_SS.lib
+ECO1_BLOCK_LEF := $(LANE)/views/wdec_lane.lef
+
+.PHONY: eco1-src eco1-synth eco1-patch eco1-route eco1-gds eco1-views eco1-image eco1-signoff
+
+# Patch one copy of the RTL and the testbench
+$(ECO1)/src/patched: $(call stamp,$(ECO1_PATCHES) $(ECO1_SOURCES))
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	for patch in $(ECO1_PATCHES); do \
+	    echo "Applying $$patch"; \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(@D) < $$patch; \
+	done
+	touch $@
+$(ECO1_RTL): $(ECO1)/src/patched ;
+
+# Synthesize the patched top as the released one
+$(ECO1)/synth/wdec_top.v: $(call stamp,$(ECO1_RTL) constraints/wdec_top_func.sdc tools/synth.tcl flow/platform.tcl) \
+	    $(DONT_USE) $(call stamp,$(LANE_VIEWS))
+	$(call synthesize,wdec_top,$(@D),wdec_lane,$(ECO1_BLOCK_LIB),$(ECO1_RTL))
+$(ECO1)/synth/wdec_top.v: SYNTH_ALLOW = $(SYNTH_ALLOW_ASSERTIONS)
+
+# Compute the patch from the released final netlist and the new one
+$(ECO1)/patch/edits.txt: $(TOP)/final/wdec_top.def $(ECO1)/synth/wdec_top.v $(call stamp,scripts/eco_patch.py)
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --old $(TOP)/final/wdec_top.v --new $(ECO1)/synth/wdec_top.v \
+	    --liberty $(LIBERTY_SS) $(SRAM_LIB) $(ECO1_BLOCK_LIB) --out $(@D) 2>&1 | tee $(ECO1)/patch/eco_patch.log
+
+# Layout steps on the released final database: edit and place, route, repair and fill, then the
+# final database and parasitics as for the released top
+ECO1_STEP = $(call run_stage,wdec_top,eco1.tcl,,$(ECO1_BLOCK_LIB),$(ECO1_BLOCK_LEF),$(ECO1),$(strip \
+	ECO_STEP=$(1) ECO_START=$(TOP)/final/wdec_top.odb ECO_EDITS=$(ECO1)/patch/edits.txt),eco1_$(1))
+
+$(ECO1)/eco1_edit.odb: $(TOP)/final/wdec_top.def $(ECO1)/patch/edits.txt $(call stamp,flow/eco1.tcl) $(FLOW_COMMON)
+	$(call ECO1_STEP,edit)
+
+$(ECO1)/eco1_droute.odb: $(ECO1)/eco1_edit.odb
+	$(call ECO1_STEP,droute)
+
+$(ECO1)/9_eco.odb: $(ECO1)/eco1_droute.odb
+	$(call ECO1_STEP,repair)
+
+$(ECO1)/final/wdec_top.def: $(ECO1)/9_eco.odb $(call stamp,flow/finish.tcl)
+	$(call run_stage,wdec_top,finish.tcl,,$(ECO1_BLOCK_LIB),$(ECO1_BLOCK_LEF),$(ECO1))
+
+$(eval $(call handoff_rules,wdec_top,eco1,$(ECO1),wdec_lane,$(ECO1_BLOCK_LIB),$(call stamp,$(LANE_VIEWS)),$(ECO1_BLOCK_LEF),$(LANE)/final/wdec_lane.gds))
+
+eco1-src: $(ECO1)/src/patched
+eco1-synth: $(ECO1)/synth/wdec_top.v
+eco1-patch: $(ECO1)/patch/edits.txt
+eco1-route: $(ECO1)/final/wdec_top.def
+eco1-signoff: $(ECO1)/final/wdec_top.gds eco1-views
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/wdec_top_eco1.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/wdec_top_eco1 2>&1 \
+	    | tee $(BUILD)/signoff/wdec_top_eco1.log
