@@ -9,7 +9,11 @@ import re
 import sys
 from collections import defaultdict
 
-PATTERN_BITS = 1024
+PATTERN_BITS = 4096
+# A released net stands in for a new one only where both values occur this often in the patterns.
+# Nets that are almost constant under random values, such as an address decode, tell little apart
+# by their values alone, and are rebuilt from the new netlist instead.
+MIN_ACTIVITY = 64
 # One third of the patterns even, one third seven eighths ones and one third seven eighths zeros, so
 # that wide AND and OR terms switch too
 PATTERN_SETS = 3
@@ -453,6 +457,8 @@ class Patch:
         return (hold + buffer, len(self.old.loads.get(net, [])))
 
     def old_equal(self, value):
+        if min(value.bit_count(), (value ^ self.mask).bit_count()) < MIN_ACTIVITY:
+            return None
         nets = [net for net in self.index.get(value, []) if net not in self.old.clock_nets]
         return min(nets, key=self.rank) if nets else None
 
