@@ -17,6 +17,7 @@
     "build/wdec_top_eco1/src/rtl/wdec_dec_symbol.sv",
     "build/wdec_top_eco1/src/rtl/wdec_dec_windows.sv",
     "build/wdec_top_eco1/src/rtl/wdec_dispatch.sv",
+    "build/wdec_top_eco1/src/rtl/wdec_handshake_check.sv",
     "build/wdec_top_eco1/src/rtl/wdec_in_skid.sv",
     "build/wdec_top_eco1/src/rtl/wdec_lane.sv",
     "build/wdec_top_eco1/src/rtl/wdec_lane_beats.sv",
@@ -87,7 +88,8 @@
       "+test=errors",
       "+test=resets",
       "+test=backpressure",
-      "+test=model"
+      "+test=model",
+      "+test=handshake"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,18 +1,20 @@
 diff --git a/rtl/wdec_apb_slave.sv b/rtl/wdec_apb_slave.sv
-index 1d040e3..fb02bb2 100644
+index 1d040e3..7a820a2 100644
 --- a/rtl/wdec_apb_slave.sv
 +++ b/rtl/wdec_apb_slave.sv
-@@ -254,9 +254,18 @@ module wdec_apb_slave (
+@@ -254,9 +254,20 @@ module wdec_apb_slave (
      end
    end
  
 +  // delay the reset of the request data
-+  // TABLE_INDEX, the staging area and the clear mask reset one pclk cycle after the
-+  // requests fall, so the clk side has stopped reading them before they change.
++  // TABLE_INDEX, the staging area and the clear mask reset one pclk cycle after the load
++  // and clear requests have fallen, so the clk side has stopped reading them before they
++  // change. Waiting on the requests themselves keeps this true where the asynchronous
++  // reset reaches this flop an edge before the request flops.
 +  logic data_rst_n;
 +
 +  always_ff @(posedge pclk) begin
-+    data_rst_n <= rst_n;
++    data_rst_n <= rst_n | load_request | clear_request;
 +  end
 +
    // write TABLE_INDEX
@@ -22,7 +24,7 @@ index 1d040e3..fb02bb2 100644
        table_index <= '0;
      end else if (write && address == ADDR_TABLE_INDEX && pstrb[0]) begin
        table_index <= pwdata[3:0];
-@@ -266,7 +275,7 @@ module wdec_apb_slave (
+@@ -266,7 +277,7 @@ module wdec_apb_slave (
    // write the staging area
    wdec_apb_stage u_stage (
      .pclk(pclk),
@@ -31,7 +33,7 @@ index 1d040e3..fb02bb2 100644
      .scan_en(scan_en),
      .write(write & stage_selected),
      .word(stage_word),
-@@ -282,7 +291,7 @@ module wdec_apb_slave (
+@@ -282,7 +293,7 @@ module wdec_apb_slave (
  
    // hold the clear mask for the handshake
    always_ff @(posedge pclk) begin
