@@ -57,5 +57,5 @@ eco1-patch: $(ECO1)/patch/edits.txt
 eco1-route: $(ECO1)/final/wdec_top.def
 eco1-signoff: $(ECO1)/final/wdec_top.gds eco1-views
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/wdec_top_eco1.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/wdec_top_eco1 2>&1 \
+	signoff run signoff/wdec_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/wdec_top_eco1 2>&1 \
 	    | tee $(BUILD)/signoff/wdec_top_eco1.log
