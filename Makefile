@@ -188,14 +188,17 @@ $(eval $(call level_rules,wdec_top,top,wdec_lane,$(LANE)/views/wdec_lane_SS.lib,
 $(eval $(call handoff_rules,wdec_lane,lane,$(LANE),,,,,))
 $(eval $(call handoff_rules,wdec_top,top,$(TOP),wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,$(LANE)/final/wdec_lane.gds))
 
-# Sign-off of every level from the sources: the lane first, then the top on the lane's views, and
-# then the project's own checks
+# Sign-off of every level from the sources. The lane is signed off first, while the released top and
+# its ECO are built on the lane's views, and the two tops are then signed off side by side. The
+# project's own checks follow on each top.
 signoff:
 	mkdir -p $(BUILD)/signoff
+	$(MAKE) lane-gds lane-views
 	status=0; \
-	$(MAKE) lane-signoff || status=1; \
-	$(MAKE) top-signoff || status=1; \
+	$(MAKE) -j2 lane-signoff eco1-layout || status=1; \
+	$(MAKE) -j2 top-signoff eco1-signoff || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks-eco1 || status=1; \
 	exit $$status
 
 # Testbench on the RTL, one test at a time

@@ -11,12 +11,15 @@ PLATFORM_LEFS := $(shell echo 'source flow/platform.tcl; puts "$$cell_lefs $$sra
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 SRAM_MODEL := tb/models/fakeram7_128x64.sv
 
-# A level's layout file: the final one once the level is routed, the placed one before
-latest_layout = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).$(2)) $(BUILD)/$(1)/6_place.$(2))
-CHECK_LANE_NETLIST = $(call latest_layout,wdec_lane,v)
-CHECK_TOP_NETLIST = $(call latest_layout,wdec_top,v)
-CHECK_LANE_DEF = $(call latest_layout,wdec_lane,def)
-CHECK_TOP_DEF = $(call latest_layout,wdec_top,def)
+# The top's folder that the checks read: the released top, or an ECO's (CHECK_TOP on the command line)
+CHECK_TOP ?= $(TOP)
+
+# A level's layout file in its folder: the final one once the level is routed, the placed one before
+latest_layout = $(firstword $(wildcard $(2)/final/$(1).$(3)) $(2)/6_place.$(3))
+CHECK_LANE_NETLIST = $(call latest_layout,wdec_lane,$(LANE),v)
+CHECK_TOP_NETLIST = $(call latest_layout,wdec_top,$(CHECK_TOP),v)
+CHECK_LANE_DEF = $(call latest_layout,wdec_lane,$(LANE),def)
+CHECK_TOP_DEF = $(call latest_layout,wdec_top,$(CHECK_TOP),def)
 
 # Limits
 LANE_UTILIZATION_PCT := 48
@@ -62,7 +65,7 @@ check-scan-$(2): $(CELL_MODELS)
 	    --log $(CHECKS)/scan_$(2)/sim.log
 endef
 LANE_CHAINS := wdec_lane=$(LANE)/scan_chains.txt
-TOP_CHAINS := wdec_top=$(TOP)/scan_chains.txt
+TOP_CHAINS := wdec_top=$(CHECK_TOP)/scan_chains.txt
 $(eval $(call scan_check,wdec_lane,lane,$$(CHECK_LANE_NETLIST),$(LANE_CHAINS)))
 $(eval $(call scan_check,wdec_top,top,$$(CHECK_TOP_NETLIST) $$(CHECK_LANE_NETLIST),$(TOP_CHAINS) $(LANE_CHAINS)))
 
@@ -79,11 +82,11 @@ check-reset-x: $(CELL_MODELS)
 # Every mode and corner gets a session of its own, as in sign-off: the constraints place the port
 # budgets at the mean clock arrival, which mixes corners where several are loaded.
 FLAT_LANE_NETLIST ?= $(LANE)/final/wdec_lane.v
-FLAT_TOP_NETLIST ?= $(TOP)/final/wdec_top.v
+FLAT_TOP_NETLIST ?= $(CHECK_TOP)/final/wdec_top.v
 FLAT_LANE_SPEF_SLOW ?= $(LANE)/final/wdec_lane_SS.spef
 FLAT_LANE_SPEF_FAST ?= $(LANE)/final/wdec_lane_FF.spef
-FLAT_TOP_SPEF_SLOW ?= $(TOP)/final/wdec_top_SS.spef
-FLAT_TOP_SPEF_FAST ?= $(TOP)/final/wdec_top_FF.spef
+FLAT_TOP_SPEF_SLOW ?= $(CHECK_TOP)/final/wdec_top_SS.spef
+FLAT_TOP_SPEF_FAST ?= $(CHECK_TOP)/final/wdec_top_FF.spef
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_WATCH ?=
@@ -154,9 +157,9 @@ endef
 $(eval $(call cell_check,wdec_lane,lane,synth,$(LANE)/synth/wdec_lane.v,))
 $(eval $(call cell_check,wdec_lane,lane,place,$(LANE)/6_place.v,))
 $(eval $(call cell_check,wdec_lane,lane,final,$(LANE)/final/wdec_lane.v,))
-$(eval $(call cell_check,wdec_top,top,synth,$(TOP)/synth/wdec_top.v,--blackbox wdec_lane))
-$(eval $(call cell_check,wdec_top,top,place,$(TOP)/6_place.v,--blackbox wdec_lane))
-$(eval $(call cell_check,wdec_top,top,final,$(TOP)/final/wdec_top.v,--blackbox wdec_lane))
+$(eval $(call cell_check,wdec_top,top,synth,$(CHECK_TOP)/synth/wdec_top.v,--blackbox wdec_lane))
+$(eval $(call cell_check,wdec_top,top,place,$(CHECK_TOP)/6_place.v,--blackbox wdec_lane))
+$(eval $(call cell_check,wdec_top,top,final,$(CHECK_TOP)/final/wdec_top.v,--blackbox wdec_lane))
 
 # Static IR drop of each level from its sign-off report, and their sum on each rail
 SIGNOFF_LANE_REPORT ?= $(BUILD)/signoff/wdec_lane/report.json
@@ -171,7 +174,7 @@ check-ir-split:
 # SDC views, each read alone at the slow corner on its level's view netlist and SPEF, the kit's cells
 # and, at the top, the lane's slow view. One input budget of each view is timed into a register.
 LANE_VIEWS_DIR ?= $(LANE)/views
-TOP_VIEWS_DIR ?= $(TOP)/views
+TOP_VIEWS_DIR ?= $(CHECK_TOP)/views
 SDC_VIEW_MODES := func shift
 SDC_VIEW_PORTS_wdec_lane := bc_data[*]
 SDC_VIEW_PORTS_wdec_top := s_axis_tdata[*]

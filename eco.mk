@@ -59,3 +59,20 @@ eco1-signoff: $(ECO1)/final/wdec_top.gds eco1-views
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/wdec_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/wdec_top_eco1 2>&1 \
 	    | tee $(BUILD)/signoff/wdec_top_eco1.log
+
+# The scan chains are as released, since the new registers join none
+$(ECO1)/scan_chains.txt: $(ECO1)/final/wdec_top.def
+	cp $(TOP)/scan_chains.txt $@
+
+# The project's checks on the ECO's layout, in a folder of their own. The ECO has no placement stage
+# of its own, so the placed netlist's cell check is left to the released top.
+ECO1_CHECK_NAMES := scan-top reset-x flat-timing outline-top cells-top-synth cells-top-final ir-split sdc-views
+
+.PHONY: checks-eco1
+checks-eco1: $(ECO1)/scan_chains.txt
+	$(MAKE) --no-print-directory checks CHECK_TOP=$(ECO1) CHECKS=$(BUILD)/checks_eco1 \
+	    SIGNOFF_TOP_REPORT=$(BUILD)/signoff/wdec_top_eco1/report.json CHECK_NAMES="$(ECO1_CHECK_NAMES)"
+
+# Both tops with their views, ready for sign-off
+.PHONY: eco1-layout
+eco1-layout: top-gds top-views eco1-gds eco1-views
