@@ -40,8 +40,35 @@ ECO1_STEP = $(call run_stage,wdec_top,eco1.tcl,,$(ECO1_BLOCK_LIB),$(ECO1_BLOCK_L
 $(ECO1)/eco1_edit.odb: $(TOP)/final/wdec_top.def $(ECO1)/patch/edits.txt $(call stamp,flow/eco1.tcl) $(FLOW_COMMON)
 	$(call ECO1_STEP,edit)
 
-$(ECO1)/eco1_droute.odb: $(ECO1)/eco1_edit.odb
+# Route the patch's nets with every other net held, in rounds. Each round starts again from the
+# edited database and releases the held nets that the last one left in or next to a violation, until
+# a round adds none. The routed nets are then spliced into the edited layout, whose other wires are
+# as released.
+.PHONY: eco1-route-round
+eco1-route-round:
 	$(call ECO1_STEP,droute)
+
+$(ECO1)/eco1_held.def: $(ECO1)/eco1_edit.odb
+	rm -f $(ECO1)/eco1_release.txt $(ECO1)/eco1_release_next.txt $(ECO1)/eco1_held.def
+	touch $(ECO1)/eco1_release.txt
+	for round in 1 2 3 4 5 6; do \
+	    echo "ECO: routing round $$round"; \
+	    rm -f $(ECO1)/eco1_release_next.txt $(ECO1)/eco1_held.def; \
+	    $(MAKE) --no-print-directory eco1-route-round || true; \
+	    test -f $(ECO1)/eco1_release_next.txt -a -f $(ECO1)/eco1_held.def || \
+	        { echo "ECO: round $$round ended without its DEF and release list"; exit 1; }; \
+	    cmp -s $(ECO1)/eco1_release.txt $(ECO1)/eco1_release_next.txt && break; \
+	    mv $(ECO1)/eco1_release_next.txt $(ECO1)/eco1_release.txt; \
+	done
+	violations=$$(grep -c 'violation type' $(ECO1)/reports/eco1_drc.rpt || true); \
+	    test "$$violations" = 0 || { echo "ECO: $$violations routing violations left"; exit 1; }
+
+$(ECO1)/eco1_routed.def: $(ECO1)/eco1_held.def $(call stamp,scripts/def_splice.py)
+	python3 scripts/def_splice.py --base $(ECO1)/eco1_edit.def --routed $< \
+	    --expect $$(cat $(ECO1)/eco1_routed_count.txt) --out $@
+
+$(ECO1)/eco1_droute.odb: $(ECO1)/eco1_routed.def
+	$(call ECO1_STEP,join)
 
 $(ECO1)/9_eco.odb: $(ECO1)/eco1_droute.odb
 	$(call ECO1_STEP,repair)
@@ -75,4 +102,22 @@ checks-eco1: $(ECO1)/scan_chains.txt
 
 # Both tops with their views, ready for sign-off
 .PHONY: eco1-layout
-eco1-layout: top-gds top-views eco1-gds eco1-views
+eco1-layout: top-gds top-views eco1-gds eco1-views eco1-aux3
+
+# Rule V0.M1.AUX.3 over the whole GDS. The router does not know it and the sign-off DRC samples its
+# windows, so the rule is taken alone from the kit's deck and read everywhere.
+ECO1_DECK := $(shell echo 'source flow/platform.tcl; puts $$platform_dir' | tclsh)/drc/asap7.lydrc
+
+$(ECO1)/reports/v0_m1_aux3.txt: $(ECO1)/final/wdec_top.gds $(call stamp,scripts/deck_rule.py)
+	mkdir -p $(ECO1)/aux3 $(ECO1)/reports $(ECO1)/logs
+	rm -f $@ $(ECO1)/aux3/rule.lyrdb
+	python3 scripts/deck_rule.py script --deck $(ECO1_DECK) --rule V0.M1.AUX.3 --script $(ECO1)/aux3/rule.drc \
+	    --threads $(THREADS)
+	klayout -b -r $(ECO1)/aux3/rule.drc -rd input=$< -rd topcell=wdec_top -rd report=$(ECO1)/aux3/rule.lyrdb \
+	    2>&1 | tee $(ECO1)/logs/aux3.log
+	python3 scripts/deck_rule.py count --rule V0.M1.AUX.3 --report $(ECO1)/aux3/rule.lyrdb --gds $< \
+	    --result $(ECO1)/aux3/result.txt
+	cp $(ECO1)/aux3/result.txt $@
+
+.PHONY: eco1-aux3
+eco1-aux3: $(ECO1)/reports/v0_m1_aux3.txt

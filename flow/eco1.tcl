@@ -273,6 +273,53 @@ edit {
         }
         puts "ECO: $name split over $groups buffers ([llength $loads] loads)"
     }
+
+    # Put a buffer next to the driver of each released net whose new loads lie far from it, so that
+    # the released loads, such as the clk reset tree's, see one short branch more and not a long
+    # wire to the patch
+    set isolate_distance [expr {10 * [$block getDbUnitsPerMicron]}]
+    set far {}
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal] ||
+                    [string match eco1_* [$net getName]]} {
+                continue
+            }
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || [$driver getPlacementStatus] ne "LOCKED"} {
+                continue
+            }
+            lassign [$driver getLocation] dx dy
+            lassign [$inst getLocation] x y
+            if {abs($x - $dx) + abs($y - $dy) > $isolate_distance} {
+                dict lappend far [$net getName] [list $iterm $driver]
+            }
+        }
+    }
+    foreach name [dict keys $far] {
+        set pins {}
+        foreach item [dict get $far $name] {
+            lassign $item iterm driver
+            lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+        }
+        set before [get_cells -quiet eco1_isolate*]
+        insert_buffer -load_pins $pins -buffer_cell $fanout_buffer -buffer_name eco1_isolate \
+            -net_name eco1_isolate_net
+        foreach cell [get_cells -quiet eco1_isolate*] {
+            if {[lsearch -exact $before $cell] < 0} {
+                set inst [$block findInst [get_full_name $cell]]
+                $inst setLocation {*}[$driver getLocation]
+                $inst setPlacementStatus PLACED
+            }
+        }
+        puts "ECO: [llength $pins] new loads of $name behind a buffer at its driver [$driver getName]"
+    }
     detailed_placement
 
     check_placement -verbose
@@ -307,16 +354,165 @@ edit {
     save_stage eco1_edit
 }
 droute {
+    set eco_release_margin 0.4
     load_stage eco1_edit
     set_propagated_clock [all_clocks]
+    set block [ord::get_db_block]
 
-    # A pin without an access point (DRT-1231) can stop the router on a net that the ECO did not
-    # touch. Those nets are taken off and routed again too.
+    # Hold every net that the patch did not touch. Its wires become special wires, which the router
+    # keeps as they are, where it moves regular ones to make room, dont_touch or not (3,189 such nets
+    # in eco1-1). Nets without wires are held bare.
+    set touched {}
+    foreach name [read_names $build/eco1_nets.txt] {
+        dict set touched $name 1
+    }
+
+    # Release the held nets that an earlier round left in a violation, so that the router may move
+    # them too
+    set released {}
+    if {[file exists $build/eco1_release.txt]} {
+        foreach name [read_names $build/eco1_release.txt] {
+            if {$name ne ""} {
+                dict set released $name 1
+            }
+        }
+    }
+    set held {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || [dict exists $touched $name] || [dict exists $released $name]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set swire [odb::dbSWire_create $net ROUTED]
+            $shapes begin $wire
+            while {[$shapes next $shape]} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                    odb::dbSBox_create $swire $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] NONE
+                }
+            }
+            odb::dbWire_destroy $wire
+        }
+        $net setSpecial
+        lappend held $net
+    }
+    puts "ECO: [llength $held] nets held, [dict size $touched] to route, [dict size $released] released"
+
     detailed_route -output_drc $reports/eco1_drc.rpt \
         -bottom_routing_layer $route_bottom_layer \
         -top_routing_layer [lindex [split $signal_layers -] 1] \
         -droute_end_iter $route_iterations \
         -verbose 1
+
+    # Release, for the next round, the held nets that are left in a violation
+    set heldnames {}
+    foreach net $held {
+        dict set heldnames [$net getName] 1
+    }
+    set next $released
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($eco_release_margin * $dbu)}]
+    set bin [expr {5 * $dbu}]
+    set areas {}
+    set file [open $reports/eco1_drc.rpt]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.*)$} $source -> name] && [dict exists $heldnames $name]} {
+                    dict set next $name 1
+                }
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            set box [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+                [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+            for {set i [expr {[lindex $box 0] / $bin}]} {$i <= [lindex $box 2] / $bin} {incr i} {
+                for {set j [expr {[lindex $box 1] / $bin}]} {$j <= [lindex $box 3] / $bin} {incr j} {
+                    dict lappend areas "$i,$j" $box
+                }
+            }
+        }
+    }
+    close $file
+
+    # Release too the held nets with a wire next to a violation, since the violations left among
+    # the routed nets alone come from the room that held wires leave them
+    foreach net $held {
+        if {[dict exists $next [$net getName]]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                set key "[expr {[$sbox xMin] / $bin}],[expr {[$sbox yMin] / $bin}]"
+                if {![dict exists $areas $key]} {
+                    continue
+                }
+                foreach box [dict get $areas $key] {
+                    if {[$sbox xMax] >= [lindex $box 0] && [$sbox xMin] <= [lindex $box 2] &&
+                            [$sbox yMax] >= [lindex $box 1] && [$sbox yMin] <= [lindex $box 3]} {
+                        dict set next [$net getName] 1
+                        break
+                    }
+                }
+                if {[dict exists $next [$net getName]]} {
+                    break
+                }
+            }
+            if {[dict exists $next [$net getName]]} {
+                break
+            }
+        }
+    }
+    write_names $build/eco1_release_next.txt [lsort [dict keys $next]]
+    puts "ECO: [expr {[dict size $next] - [dict size $released]}] held nets left in a violation"
+
+    # Release the held nets bare, so that only the patch's nets carry wires in this DEF. Their own
+    # wires come back from the edit step's DEF.
+    foreach net $held {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+    }
+    set routed 0
+    foreach name [concat [dict keys $touched] [dict keys $released]] {
+        set net [find_net $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    write_names $build/eco1_routed_count.txt [list $routed]
+    write_def $build/eco1_held.def
+    puts "ECO: $routed nets routed"
+}
+join {
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_lef $sram_lef
+    foreach lef $::env(BLOCK_LEFS) {
+        read_lef $lef
+    }
+    read_def $build/eco1_routed.def
+
+    # Set the supply connections again, which a DEF does not carry
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    read_timing_libraries
+    read_constraints
+    set_routing_layers -signal $signal_layers -clock $clock_layers
     save_stage eco1_droute
 }
 repair {
