@@ -118,8 +118,13 @@ Not run
 -------
 
 The sign-off checks drc, lvs, power, ir, bench and mutants, and the others that the partial run
-lists, were not run. Rule V0.M1.AUX.3 was started alone over the whole ECO GDS in KLayout, by hand,
-as for release-1, and stopped unfinished after 30 minutes on one thread, so the ECO layout has not
-been read for that rule. The test patch (``eco/test.patch``) does not exist yet, so neither the
+lists, were not run.
+
+Rule V0.M1.AUX.3 was run alone over the whole ECO GDS in KLayout, by hand and outside the project, as
+for release-1 (a first try in deep mode on one thread was stopped after 30 minutes, and a tiled run
+on 6 threads took 12). It found 2 markers, both on cells of the patch: at (204.012, 127.296) um on
+``eco1__27204_`` (OR2x2) and at (167.904, 122.436) um on ``eco1__25043_`` (AO21x1). The ECO layout
+must be mended for them, for example by the placement ECO's move of the named cells, before its GDS
+can pass the sign-off DRC. The test patch (``eco/test.patch``) does not exist yet, so neither the
 assertion module nor its bench run was built. ``make eco1-gds eco1-views eco1-image`` wrote the GDS,
 the views and the picture, which were not judged further.
