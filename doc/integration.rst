@@ -17,9 +17,16 @@ record signoff-3 describes.
 Views
 -----
 
-``make views`` builds the hand-off views of each level in ``build/<level>/views/``. For
-the chip you need those of ``wdec_top``. The lane's views are what the top was built and
-signed off on, and you need them only to rebuild the top.
+``make views`` builds the hand-off views of each level in ``build/<level>/views/``. From
+release 1.1 on, the top that you take is the one of ECO 1, the released top with the
+reset fix of *WDEC interface* (section Commands across a reset) patched into its routed
+layout. ``make eco1-views`` builds its views in ``build/wdec_top_eco1/views/``, under
+the same file names as the top's. The ECO keeps the released top's outline, pins, ports,
+placement and clock tree apart from the patched cells. Its LEF holds the released one's
+pins and shapes, in another order, its pin list equals the released one, and its timing
+moves by a few picoseconds (*WDEC release notes*). The
+lane's views are what the top was built and signed off on, and you need them only to
+rebuild the top.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +373,9 @@ released in either order. The APB port answers from the fifth rising ``pclk`` ed
 after ``presetn`` rises.
 
 A reset of the ``clk`` domain alone drops all chunks in flight and restores the
-chunk credits, so reset the stream source with ``rst_n``. At power-up you bring the
+chunk credits, so reset the stream source with ``rst_n``. After it, the ``clk`` domain
+takes no APB command for 64 ``clk`` cycles, and a command that was busy at either reset
+ends as *WDEC interface* (section Commands across a reset) gives. At power-up you bring the
 block up as follows:
 
 1. Assert ``rst_n`` and ``presetn`` with both clocks running, then release them.

@@ -354,7 +354,7 @@ edit {
     save_stage eco1_edit
 }
 droute {
-    set eco_release_margin 0.4
+    set eco_release_margin 0.2
     load_stage eco1_edit
     set_propagated_clock [all_clocks]
     set block [ord::get_db_block]

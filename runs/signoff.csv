@@ -46,3 +46,27 @@ wdec_top,setup_slack_ns,0.032526
 wdec_top,synth_cells,20083
 wdec_top,timed_endpoints,37344
 wdec_top,wire_length_um,874558
+wdec_top_eco1,bench_cycles,4860
+wdec_top_eco1,bench_escapes_per_chunk,80
+wdec_top_eco1,bench_escapes_throughput_pct,130.39
+wdec_top_eco1,bench_raw_throughput_pct,100
+wdec_top_eco1,bench_sizes_throughput_pct,99.9
+wdec_top_eco1,bench_steady_end_ns,3859
+wdec_top_eco1,bench_steady_start_ns,1529
+wdec_top_eco1,bench_throughput_pct,101.5
+wdec_top_eco1,bench_uniform3_throughput_pct,100
+wdec_top_eco1,bench_uniform5_throughput_pct,100
+wdec_top_eco1,bench_uniform7_throughput_pct,100
+wdec_top_eco1,cell_area_um2,5436.84
+wdec_top_eco1,core_area_um2,167228
+wdec_top_eco1,die_area_um2,171168
+wdec_top_eco1,excepted_endpoints,2596
+wdec_top_eco1,exceptions,14
+wdec_top_eco1,hold_slack_ns,0.003159
+wdec_top_eco1,max_delays_ns,0.909
+wdec_top_eco1,period_ns,0.909
+wdec_top_eco1,power_mw,246.07
+wdec_top_eco1,setup_slack_ns,0.03056
+wdec_top_eco1,synth_cells,20147
+wdec_top_eco1,timed_endpoints,37360
+wdec_top_eco1,wire_length_um,877362
