@@ -43,3 +43,4 @@ release-1,wdec_top,sign-off,0.0,0.0,3.4,-,0,5429,38013,-,runs/release-1.rst
 handoff-power-lane,wdec_lane,power,-,-,-,-,-,-,-,-,runs/handoff-1.rst
 handoff-power-top,wdec_top,power,-,-,-,-,-,-,-,-,runs/handoff-1.rst
 eco1-1,wdec_top,final,0.0,0.0,6.1,-,0,5429,38001,-,runs/eco1-1.rst
+eco1-2,wdec_top,final,0.0,0.0,6.1,-,0,5437,-,-,runs/eco1-2.rst
