@@ -60,7 +60,7 @@ synth: lane-synth top-synth
 place: lane-place top-place
 route: lane-route top-route
 gds: lane-gds top-gds
-views: lane-views top-views
+views: lane-views top-views eco1-views
 equiv: lane-equiv top-equiv
 check-floorplan: lane-check top-check
 images: lane-image top-image
