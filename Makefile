@@ -189,14 +189,16 @@ $(eval $(call handoff_rules,wdec_lane,lane,$(LANE),,,,,))
 $(eval $(call handoff_rules,wdec_top,top,$(TOP),wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,$(LANE)/final/wdec_lane.gds))
 
 # Sign-off of every level from the sources. The lane is signed off first, while the released top and
-# its ECO are built on the lane's views, and the two tops are then signed off side by side. The
-# project's own checks follow on each top.
+# its ECO are built on the lane's views. The two tops are signed off one after the other, because
+# two top runs side by side took more than the machine's 47 GB (release-2). The project's own checks
+# follow on each top.
 signoff:
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) lane-gds lane-views
 	status=0; \
 	$(MAKE) -j2 lane-signoff eco1-layout || status=1; \
-	$(MAKE) -j2 top-signoff eco1-signoff || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-eco1 || status=1; \
 	exit $$status
