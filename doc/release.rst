@@ -1,6 +1,88 @@
-=================
-WDEC release 1.0
-=================
+==================
+WDEC release notes
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 of WDEC is commit 40fc103, tagged ``v1.1``. It is release 1.0 with ECO 1, a
+functional ECO of the routed top that keeps each command's data stable across a reset of one
+clock domain alone. From 1.1 on, the hand-off top is the ECO's top, whose views
+``make eco1-views`` builds in ``build/wdec_top_eco1/views/``. The lane and ``rtl/`` are as in
+1.0. The RTL change is ``eco/rtl.patch`` and the test change ``eco/test.patch``, which make
+applies to a copy of ``rtl/`` and ``tb/``.
+
+What 1.1 changes
+~~~~~~~~~~~~~~~~
+
+* The fault, open in 1.0 and fixed in 1.1. In 1.0 a reset of ``clk`` alone while a command's
+  acknowledge is up can let the ``clk`` side load the snapshot bank again while the ``pclk``
+  side copies it, and a reset of ``pclk`` alone resets ``TABLE_INDEX``, the staging area and
+  the clear mask at the edge at which the request falls, while the ``clk`` side may still take
+  them. 1.1 takes no command for 64 ``clk`` cycles after a ``clk`` reset, and resets the command
+  data one ``pclk`` edge after the load and clear requests have fallen (*WDEC interface*,
+  section Commands across a reset, and *WDEC design review*, rows RF-1 to RF-9). The
+  testbench's ``handshake`` run fails on 1.0 on its data-stability assertions and passes on
+  1.1 (``runs/eco1-fault-1.rst``).
+* The ECO's layout: 269 cells added (the patch's 191, five fanout buffers and 73 buffers at
+  released drivers), 206 removed, none moved or resized, and 832 nets rerouted. The
+  released top's pins, pin order, outline, ports, placement and clock tree are kept apart from
+  the patched cells (``runs/eco1-2.rst``). The new registers join no scan chain.
+* The testbench checks the outcomes that *WDEC interface* states where two requests meet
+  (``runs/verif-3.rst``).
+* The SDC views are written from the final layout with every reference pin named, and each is
+  read alone on the other views (``runs/handoff-1.rst``).
+* ``make signoff`` stops without ``checks.mk``, signs off the ECO's top beside the released one
+  and runs the project's checks on both tops.
+* The power figures are stated as sign-off counts them, with each SRAM at 6.09 mW.
+
+Sign-off
+~~~~~~~~
+
+The release run release-2 ran ``make signoff THREADS=6 SIGNOFF_CORES=7 SIGNOFF_ARGS=--release``
+in a clean clone of commit 40fc103 beside the locked limits, with an empty build folder
+(``runs/release-2.rst``). It rebuilt the lane and the released top with the same sha256 as
+release-1, and the ECO's top with the same sha256 as in eco1-2::
+
+    SIGNOFF PASS wdec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wdec_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The released top's sign-off in that run was killed for lack of memory while it ran beside the
+ECO's, so ``make signoff`` now signs off the two tops one after the other (commit 06707b4). That
+top's layouts are those of release-1, and ``runs/release-2.rst`` says what was run for it.
+
+=============================================  ==================  ==================
+Figure, sign-off                               1.0 top             1.1 top (ECO 1)
+=============================================  ==================  ==================
+Setup, func, slow / fast corner                +32.5 / +218.4 ps   +31.6 / +217.4 ps
+Hold, func, slow / fast corner                 +25.8 / +3.4 ps     +26.4 / +3.4 ps
+Static IR drop                                 1.87%               1.87%
+DRC (sampled windows) and V0.M1.AUX.3          clean, 0 markers    clean, 0 markers
+Power at the workload (E)                      246.0 mW            246.1 mW
+Cell area                                      5,428.6 um2         5,436.8 um2
+Cells added / removed / moved                  (none)              269 / 206 / 0
+=============================================  ==================  ==================
+
+Open in 1.1
+~~~~~~~~~~~
+
+Nothing is on the pending list. The items of 1.0 below still hold for the ECO's top, with its
+own figures. New in 1.1:
+
+* The ECO's new registers (the quiet count and the data reset) are outside the scan chains, so
+  the gating of command starts by the quiet count is not tested by scan.
+* The reset-skew case of the design review (RF-3) is covered by the fix and by the review's own
+  model, not by the testbench, which has no reset skew.
+* A ``presetn`` during a reload of a table index that is already valid leaves the outcome
+  unknown to software, which loads the table again (RF-5).
+* Metastability itself is not simulated. The handshake assertions model the window in which a
+  sampling flop could take the data, at the specified clock ratio only.
+* Each route round of the ECO ends with the layout tool's own end-of-run checks failing,
+  because the held nets are written without wires. Only the last round's violation count
+  decides (``runs/eco1-2.rst``).
+
+Release 1.0
+-----------
 
 Release 1.0 of WDEC is commit e26d0d4, tagged ``v1.0``. It is the six-lane top
 ``wdec_top`` with its lane partition ``wdec_lane``, built on ASAP7 with the approved cell
@@ -8,7 +90,7 @@ list at 1.1 GHz, and signed off at both levels by the sign-off command with ``--
 The release run release-1 is described in ``runs/release-1.rst``.
 
 What the release contains
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The RTL in ``rtl/`` (frozen at commit 4e85b8e), the testbench in ``tb/`` and the
   reference model in ``model/``.
@@ -34,7 +116,7 @@ File                                sha256
 ==================================  ==================================================================
 
 Sign-off
---------
+~~~~~~~~
 
 Both levels passed every check of the sign-off command with ``--release``, and the project's
 13 checks passed on the same layouts::
@@ -62,7 +144,7 @@ Figures marked (E) are estimates, for the reasons below. An earlier sign-off of 
 top-full-7, gave 245.1 mW before the top's final repair.
 
 Open and estimated
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Nothing is on the pending list, and no check was waived. These items are estimated, thin or
 not covered:

@@ -44,3 +44,4 @@ handoff-power-lane,wdec_lane,power,-,-,-,-,-,-,-,-,runs/handoff-1.rst
 handoff-power-top,wdec_top,power,-,-,-,-,-,-,-,-,runs/handoff-1.rst
 eco1-1,wdec_top,final,0.0,0.0,6.1,-,0,5429,38001,-,runs/eco1-1.rst
 eco1-2,wdec_top,final,0.0,0.0,6.1,-,0,5437,-,-,runs/eco1-2.rst
+release-2,wdec_top_eco1,sign-off,0.0,0.0,3.4,-,0,5437,-,-,runs/release-2.rst
