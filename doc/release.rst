@@ -32,7 +32,7 @@ What 1.1 changes
   (``runs/verif-3.rst``).
 * The SDC views are written from the final layout with every reference pin named, and each is
   read alone on the other views (``runs/handoff-1.rst``).
-* ``make signoff`` stops without ``checks.mk``, signs off the ECO's top beside the released one
+* ``make signoff`` stops without ``checks.mk``, signs off the ECO's top after the released one
   and runs the project's checks on both tops.
 * The power figures are stated as sign-off counts them, with each SRAM at 6.09 mW.
 
@@ -68,6 +68,10 @@ Open in 1.1
 
 Nothing is on the pending list. The items of 1.0 below still hold for the ECO's top, with its
 own figures. New in 1.1:
+
+* release-2's one ``make signoff`` signed off the lane and the ECO's top, but the released top's
+  run in it was killed for lack of memory. ``make signoff`` with the tops one after the other
+  (commit 06707b4) has not yet run end to end from a clean clone.
 
 * The ECO's new registers (the quiet count and the data reset) are outside the scan chains, so
   the gating of command starts by the quiet count is not tested by scan.
