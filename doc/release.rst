@@ -48,8 +48,10 @@ release-1, and the ECO's top with the same sha256 as in eco1-2::
     SIGNOFF PASS wdec_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
 The released top's sign-off in that run was killed for lack of memory while it ran beside the
-ECO's, so ``make signoff`` now signs off the two tops one after the other (commit 06707b4). That
-top's layouts are those of release-1, and ``runs/release-2.rst`` says what was run for it.
+ECO's, so ``make signoff`` now signs off the two tops one after the other (commit 06707b4). Run
+again alone on the same build, it passed::
+
+    SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 =============================================  ==================  ==================
 Figure, sign-off                               1.0 top             1.1 top (ECO 1)

@@ -75,5 +75,11 @@ simulated (``runs/eco1-2.rst`` and ``runs/eco1-fault-1.rst``).
 Released top alone
 ------------------
 
-``signoff run signoff/wdec_top.toml -j 12 --release`` was started alone on this run's build at
-04:00, after the command had ended. It had not ended when this record was written.
+``signoff run signoff/wdec_top.toml -j 12 --release`` was run alone on this run's build from 04:00
+to 05:04, after the command had ended, with the same clone, commit and layouts::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its report was not where ``make checks`` reads it, so the released top's ir-split check was not run
+again. release-1 had passed it on the same layouts (top 1.87%, sum 2.55%).
