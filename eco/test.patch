@@ -1,8 +1,8 @@
 diff --git a/rtl/wdec_control.sv b/rtl/wdec_control.sv
-index 1f6f194..c5af487 100644
+index f998e4d..57e7f3b 100644
 --- a/rtl/wdec_control.sv
 +++ b/rtl/wdec_control.sv
-@@ -186,4 +186,18 @@ module wdec_control (
+@@ -205,4 +205,18 @@ module wdec_control (
      .error(error)
    );
  
@@ -76,10 +76,10 @@ index 0000000..a4824ac
 +
 +endmodule
 diff --git a/tb/wdec_tb_env.sv b/tb/wdec_tb_env.sv
-index dbb6c54..230acc3 100644
+index dbb6c54..a543877 100644
 --- a/tb/wdec_tb_env.sv
 +++ b/tb/wdec_tb_env.sv
-@@ -3506,6 +3506,257 @@ package wdec_tb_env;
+@@ -3506,6 +3506,321 @@ package wdec_tb_env;
        end
      endtask
  
@@ -87,7 +87,7 @@ index dbb6c54..230acc3 100644
 +
 +    // Hold rst_n low for the integration document's minimum of 16 clk cycles, send a chunk as the reset
 +    // ends, and check the command's busy bit after the 12th pclk edge that follows.
-+    task automatic short_clk_reset(int status_bit, chunk first, string what);
++    task automatic short_clk_reset(int status_bit, chunk first, string what, int watch_edges = 0);
 +      logic [31:0] status;
 +      logic error;
 +      clk_reset_assert();
@@ -96,16 +96,63 @@ index dbb6c54..230acc3 100644
 +      if (first != null) begin
 +        send(first.tid, first);
 +      end
++      fork
++        if (watch_edges > 0) begin
++          watch_stream_hold(watch_edges, what);
++        end
++        begin
++          // read STATUS with its setup phase in the cycle after edge 12
++          #(0.1 * period_ns);
++          pclk_cycles(12);
++          #1.0;
++          apb_free_at = $realtime;
++          apb_access(1'b0, REG_STATUS, '0, '0, status, error);
++          if (error !== 1'b0 || status[status_bit] !== 1'b0 || status[STATUS_CLK_RESET] !== 1'b0) begin
++            fail($sformatf("%s: STATUS reads %h after the 12th pclk edge since rst_n rose, PSLVERR %b",
++                           what, status, error));
++          end
++        end
++      join
++    endtask
 +
-+      // read STATUS with its setup phase in the cycle after edge 12
-+      #(0.1 * period_ns);
-+      pclk_cycles(12);
-+      #1.0;
-+      apb_free_at = $realtime;
-+      apb_access(1'b0, REG_STATUS, '0, '0, status, error);
-+      if (error !== 1'b0 || status[status_bit] !== 1'b0 || status[STATUS_CLK_RESET] !== 1'b0) begin
-+        fail($sformatf("%s: STATUS reads %h after the 12th pclk edge since rst_n rose, PSLVERR %b",
-+                       what, status, error));
++    // Build a packet whose bad header is dropped at once and whose other beats are discarded up to TLAST
++    function automatic chunk discarded_packet(int beats);
++      chunk c;
++      c = bad_header(0);
++      c.last[0] = 1'b0;
++      for (int i = 1; i < beats; i++) begin
++        c.beat.push_back(random_beat());
++        c.last.push_back(i == beats - 1);
++      end
++      c.label = "bad tag, discarded";
++      return c;
++    endfunction
++
++    // Record the clk edges since rst_n rose after which s_axis_tready is 0 while a beat is offered.
++    // A command requested across the reset is taken at edge 67 at the earliest, and tready is
++    // registered, so a TABLE_LOAD can lower it after edge 68 at the earliest.
++    int hold_edges [$];
++
++    task automatic watch_stream_hold(int last_edge, string what);
++      hold_edges.delete();
++      for (int edge_count = 1; edge_count <= last_edge; edge_count++) begin
++        @(posedge bus.clk);
++        #(0.7 * period_ns);
++        if (edge_count < 8) begin
++          continue;
++        end
++        if (bus.s_axis_tvalid !== 1'b1) begin
++          fail($sformatf("%s: no beat offered after clk edge %0d since rst_n rose, so a stream hold cannot be seen",
++                         what, edge_count));
++          return;
++        end
++        if (bus.s_axis_tready !== 1'b1) begin
++          hold_edges.push_back(edge_count);
++          if (edge_count <= 67 && hold_edges.size() == 1) begin
++            fail($sformatf("%s: s_axis_tready is %b after clk edge %0d since rst_n rose, so the load was taken before the 67th edge",
++                           what, bus.s_axis_tready, edge_count));
++          end
++        end
 +      end
 +    endtask
 +
@@ -170,6 +217,7 @@ index dbb6c54..230acc3 100644
 +      int snapshot_retaken;
 +      int load_done;
 +      int load_retaken;
++      int hold_window;
 +      int base;
 +      string what;
 +      mix = normal_mix(121, 16);
@@ -216,13 +264,16 @@ index dbb6c54..230acc3 100644
 +        end
 +      end
 +
-+      // cut a TABLE_LOAD with rst_n
++      // cut a TABLE_LOAD with rst_n while a discarded packet keeps a beat offered
++      // The injection must come before LOAD_BUSY falls, within 71 clk and five pclk cycles of rst_n
++      // rising, and one edge more shows it at the registered tready.
++      hold_window = 72 + int'($ceil(5 * 10.0 / period_ns));
 +      for (int delay = 0; delay < SWEEP; delay++) begin
 +        what = $sformatf("rst_n %0d clk cycles after a TABLE_LOAD write", delay);
 +        note(what);
 +        reg_write(REG_TABLE_LOAD, 32'h1);
 +        clk_cycles(delay);
-+        short_clk_reset(STATUS_LOAD_BUSY, null, what);
++        short_clk_reset(STATUS_LOAD_BUSY, discarded_packet(hold_window + 16), what, hold_window);
 +
 +        // find whether the reset cleared the load or it was carried out after
 +        reg_write(REG_SNAPSHOT, 32'h1);
@@ -230,9 +281,22 @@ index dbb6c54..230acc3 100644
 +        reg_read(REG_TABLE_VALID, data);
 +        if (data == 32'h0) begin
 +          load_done++;
++          if (hold_edges.size() != 0) begin
++            fail($sformatf("%s: the load was done before the reset, but s_axis_tready was 0 after clk edge %0d since rst_n rose",
++                           what, hold_edges[0]));
++          end
 +        end else if (data == 32'h1 << INDEX) begin
 +          load_retaken++;
 +          table_valid_model[INDEX] = 1'b1;
++
++          // expect the injection to hold the stream for exactly two cycles
++          if (hold_edges.size() != 2 || hold_edges[1] != hold_edges[0] + 1) begin
++            fail($sformatf("%s: the load was carried out after the reset, but s_axis_tready was 0 after %0d clk edges up to edge %0d (first %0d), not two in a row",
++                           what, hold_edges.size(), hold_window, hold_edges.size() > 0 ? hold_edges[0] : -1));
++          end else begin
++            note($sformatf("%s: the load held the stream after clk edges %0d and %0d since rst_n rose",
++                           what, hold_edges[0], hold_edges[1]));
++          end
 +        end else begin
 +          fail($sformatf("%s: TABLE_VALID reads %h, expected 0 or %h", what, data, 32'h1 << INDEX));
 +        end
@@ -337,7 +401,7 @@ index dbb6c54..230acc3 100644
      // main sequence
  
      task automatic main();
-@@ -3535,6 +3786,7 @@ package wdec_tb_env;
+@@ -3535,6 +3850,7 @@ package wdec_tb_env;
          "resets": watchdog_cycles = 40000;
          "backpressure": watchdog_cycles = 40000;
          "model": watchdog_cycles = 100000;
@@ -345,7 +409,7 @@ index dbb6c54..230acc3 100644
          default: begin
            fail($sformatf("no run named %s", test_name));
            $fatal(1, "unknown run");
-@@ -3557,6 +3809,7 @@ package wdec_tb_env;
+@@ -3557,6 +3873,7 @@ package wdec_tb_env;
          "resets": run_resets();
          "backpressure": run_backpressure();
          "model": run_model();
