@@ -45,3 +45,6 @@ handoff-power-top,wdec_top,power,-,-,-,-,-,-,-,-,runs/handoff-1.rst
 eco1-1,wdec_top,final,0.0,0.0,6.1,-,0,5429,38001,-,runs/eco1-1.rst
 eco1-2,wdec_top,final,0.0,0.0,6.1,-,0,5437,-,-,runs/eco1-2.rst
 release-2,wdec_top_eco1,sign-off,0.0,0.0,3.4,-,0,5437,-,-,runs/release-2.rst
+release-3,wdec_lane,sign-off,0.0,0.0,7.1,-,0,5907,35026,46.9,runs/release-3.rst
+release-3,wdec_top,sign-off,0.0,0.0,3.4,-,0,5429,38013,-,runs/release-3.rst
+release-3,wdec_top_eco1,sign-off,0.0,0.0,3.4,-,0,5437,-,-,runs/release-3.rst
