@@ -57,12 +57,16 @@ handshake run failed nine times, first with::
 
 With the copy restored, it passed. A copy of the bench with a packet of only 40 beats failed on
 the guard that a beat must be offered ("no beat offered after clk edge 47") and on the two-cycle
-rule ("not two in a row").
+rule ("not two in a row"). A copy of the patched RTL that drops the input's ready for one cycle
+when the quiet period ends, with no load taken, failed in the seven loads that were done before
+the reset, and in nothing else::
+
+    BENCH FAIL cycle 17508: rst_n 9 clk cycles after a TABLE_LOAD write: the load was done
+    before the reset, but s_axis_tready was 0 after clk edge 68 since rst_n rose
 
 Not checked
 -----------
 
-The branch that fails a stream hold after a load done before the reset was never seen to fail.
 A late take (``serve`` on a full count) fails the existing ``STATUS`` check of the SNAPSHOT
 sweep first, so the new check's upper bound was not reached with it. The lane's three survivors
 and the top's survivor 16 are unchanged (``runs/verif-3.rst``).
