@@ -39,19 +39,22 @@ What 1.1 changes
 Sign-off
 ~~~~~~~~
 
-The release run release-2 ran ``make signoff THREADS=6 SIGNOFF_CORES=7 SIGNOFF_ARGS=--release``
-in a clean clone of commit 40fc103 beside the locked limits, with an empty build folder
-(``runs/release-2.rst``). It rebuilt the lane and the released top with the same sha256 as
-release-1, and the ECO's top with the same sha256 as in eco1-2::
+The release run release-4 ran ``make signoff THREADS=6 SIGNOFF_CORES=7 SIGNOFF_ARGS=--release``
+in a clean clone of commit 8ee1637 beside the locked limits, with an empty build folder
+(``runs/release-4.rst``). It rebuilt the lane and the released top with the same sha256 as
+release-1, and the ECO's top with the same sha256 as in eco1-2, signed off all three, and passed
+the project's checks on both tops (14 of 14, and 8 of 8 on the ECO's top)::
 
     SIGNOFF PASS wdec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS wdec_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
-The released top's sign-off in that run was killed for lack of memory while it ran beside the
-ECO's, so ``make signoff`` now signs off the two tops one after the other (commit 06707b4). Run
-again alone on the same build, it passed::
-
-    SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+Commit 8ee1637 differs from 40fc103 in records, in ``make signoff``, which now signs off the two
+tops one after the other (commit 06707b4), in ``make views``, which also builds the ECO's views
+(commit c39f191), and in one testbench check of the ECO's test patch (``runs/verif-4.rst``).
+The first release run, release-2 of 40fc103, signed off the lane and the ECO's top, while the
+released top's sign-off was killed for lack of memory beside the ECO's (``runs/release-2.rst``).
+release-3 of commit c1839b4 passed as release-4 did (``runs/release-3.rst``).
 
 =============================================  ==================  ==================
 Figure, sign-off                               1.0 top             1.1 top (ECO 1)
@@ -71,10 +74,11 @@ Open in 1.1
 Nothing is on the pending list. The items of 1.0 below still hold for the ECO's top, with its
 own figures. New in 1.1:
 
-* release-2's one ``make signoff`` signed off the lane and the ECO's top, but the released top's
-  run in it was killed for lack of memory. ``make signoff`` with the tops one after the other
-  (commit 06707b4) has not yet run end to end from a clean clone.
-
+* The mutants check of the ECO's top in release-2 and release-3 left a survivor in the quiet
+  count (mutant 110, which ends the quiet period after about 32 cycles). The records of 1.1 did
+  not list it at first. The handshake run checks the quiet period's lower bound since commit
+  8ee1637 and catches it, and the ECO's top keeps the released top's one survivor
+  (``runs/verif-4.rst``).
 * The ECO's new registers (the quiet count and the data reset) are outside the scan chains, so
   the gating of command starts by the quiet count is not tested by scan.
 * The reset-skew case of the design review (RF-3) is covered by the fix and by the review's own

@@ -48,3 +48,6 @@ release-2,wdec_top_eco1,sign-off,0.0,0.0,3.4,-,0,5437,-,-,runs/release-2.rst
 release-3,wdec_lane,sign-off,0.0,0.0,7.1,-,0,5907,35026,46.9,runs/release-3.rst
 release-3,wdec_top,sign-off,0.0,0.0,3.4,-,0,5429,38013,-,runs/release-3.rst
 release-3,wdec_top_eco1,sign-off,0.0,0.0,3.4,-,0,5437,-,-,runs/release-3.rst
+release-4,wdec_lane,sign-off,0.0,0.0,7.1,-,0,5907,35026,46.9,runs/release-4.rst
+release-4,wdec_top,sign-off,0.0,0.0,3.4,-,0,5429,38013,-,runs/release-4.rst
+release-4,wdec_top_eco1,sign-off,0.0,0.0,3.4,-,0,5437,-,-,runs/release-4.rst
