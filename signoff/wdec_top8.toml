@@ -1,0 +1,1 @@
+include = "signoff/wdec_top8.limits.toml"
