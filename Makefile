@@ -77,19 +77,20 @@ $(PYTHON_EXE) flow/merge_gds.py --tech $(MERGE_TECH) --def $(2) --top $(1) --lef
 endef
 
 # Stages of one level: level, short name, blocks, their Liberty, stamps of their views, their LEF,
-# clocks, RTL, their GDS. A level is rebuilt when the content of a block's views changes.
+# clocks, RTL, their GDS, and optionally the short name of its floorplan and grid scripts. A level is
+# rebuilt when the content of a block's views changes.
 define level_rules
 $(BUILD)/$(1)/synth/$(1).v: $(call stamp,$(8) constraints/$(1)_func.sdc tools/synth.tcl flow/platform.tcl) $$(DONT_USE) $(5)
 	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,$(3),$(4),$(8))
 
-$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $(call stamp,flow/$(2)_floorplan.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(6)) $$(FLOW_COMMON)
-	$$(call run_stage,$(1),$(2)_floorplan.tcl,$$<,$(4),$(6))
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $(call stamp,flow/$(or $(10),$(2))_floorplan.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(6)) $$(FLOW_COMMON)
+	$$(call run_stage,$(1),$(or $(10),$(2))_floorplan.tcl,$$<,$(4),$(6))
 
 $(BUILD)/$(1)/2_scan_insert.odb: $(BUILD)/$(1)/1_floorplan.odb $(call stamp,flow/scan_insert.tcl)
 	$$(call run_stage,$(1),scan_insert.tcl,,$(4))
 
-$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_scan_insert.odb $(call stamp,flow/$(2)_pdn.tcl)
-	$$(call run_stage,$(1),$(2)_pdn.tcl,,$(4))
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_scan_insert.odb $(call stamp,flow/$(or $(10),$(2))_pdn.tcl)
+	$$(call run_stage,$(1),$(or $(10),$(2))_pdn.tcl,,$(4))
 
 $(BUILD)/$(1)/4_gplace.odb: $(BUILD)/$(1)/3_pdn.odb $(call stamp,flow/global_place.tcl)
 	$$(call run_stage,$(1),global_place.tcl,,$(4))
@@ -224,6 +225,9 @@ clean:
 
 # Functional ECOs of the released top
 include eco.mk
+
+# Eight-lane derivative
+include top8.mk
 
 # Checks of the project's own scripts
 include checks.mk

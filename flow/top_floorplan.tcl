@@ -57,6 +57,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Place lane k in column k/2, the even lanes in the upper row in R0 and the odd ones mirrored below,
 # so that every lane's pin edge faces the spine
 set row_left [expr {round(($die_width - $row_width) / 2 / 0.216) * 0.216}]
+
+# Move the rows east onto the M7 grid where the centred position misses it
+lassign $lane_centre_grid grid_origin grid_pitch
+set grid_miss [expr {fmod($row_left + $lane_width / 2 - $grid_origin, $grid_pitch)}]
+if {$grid_miss > 0.001 && $grid_miss < $grid_pitch - 0.001} {
+    set row_left [expr {$row_left + $grid_pitch - $grid_miss}]
+}
+if {$row_left < $core_margin + $edge_margin || $row_left + $row_width > $die_width - $core_margin - $edge_margin} {
+    error [format "lane rows at %.3f um leave less than the edge margin" $row_left]
+}
 set lower_y $core_margin
 set upper_y [expr {$core_margin + $lane_height + $spine_height}]
 dict for {index inst} $lanes {

@@ -8,6 +8,9 @@ set lane_master wdec_lane
 # Channels of 11.88 um make the lane pitch (167.4 um) a multiple of the M7 grid's 5.4 um, so that
 # every lane's centre line meets the grid alike (see top_pdn.tcl).
 set lane_channel 11.88
+# Each lane's centre line stands where the M7 grid of top_pdn.tcl puts a VSS and VDD pair about it, at
+# 3.456 um plus a multiple of 5.4 um from the die's west edge
+set lane_centre_grid {3.456 5.4}
 set spine_height 47.52
 set edge_margin 8.64
 set aspect_ratio 2.5

@@ -1,0 +1,1 @@
+wdec_top_func.sdc
