@@ -60,10 +60,10 @@ synth: lane-synth top-synth
 place: lane-place top-place
 route: lane-route top-route
 gds: lane-gds top-gds
-views: lane-views top-views eco1-views
+views: lane-views top-views eco1-views top8-views
 equiv: lane-equiv top-equiv
 check-floorplan: lane-check top-check
-images: lane-image top-image
+images: lane-image top-image top8-image
 
 # Approved cells
 $(CELLS)/dont_use.txt: scripts/cell_list.py
@@ -189,19 +189,21 @@ $(eval $(call level_rules,wdec_top,top,wdec_lane,$(LANE)/views/wdec_lane_SS.lib,
 $(eval $(call handoff_rules,wdec_lane,lane,$(LANE),,,,,))
 $(eval $(call handoff_rules,wdec_top,top,$(TOP),wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,$(LANE)/final/wdec_lane.gds))
 
-# Sign-off of every level from the sources. The lane is signed off first, while the released top and
-# its ECO are built on the lane's views. The two tops are signed off one after the other, because
-# two top runs side by side took more than the machine's 47 GB (release-2). The project's own checks
-# follow on each top.
+# Sign-off of every level from the sources. The lane is signed off first, while the released top, its
+# ECO and the eight-lane top are built on the lane's views. The tops are signed off one after the
+# other, because two top runs side by side took more than the machine's 47 GB (release-2). The
+# project's own checks follow on each top.
 signoff:
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) lane-gds lane-views
 	status=0; \
-	$(MAKE) -j2 lane-signoff eco1-layout || status=1; \
+	$(MAKE) -j2 lane-signoff eco1-layout top8-layout || status=1; \
 	$(MAKE) top-signoff || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) top8-signoff || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-eco1 || status=1; \
+	$(MAKE) checks-top8 || status=1; \
 	exit $$status
 
 # Testbench on the RTL, one test at a time

@@ -27,3 +27,21 @@ top8-src: $(TOP8)/src/made
 $(eval $(call level_rules,wdec_top8,top8,wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,clk pclk,$(TOP8_RTL),$(LANE)/final/wdec_lane.gds,top))
 $(eval $(call handoff_rules,wdec_top8,top8,$(TOP8),wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,$(LANE)/final/wdec_lane.gds))
 $(TOP8)/synth/wdec_top8.v: SYNTH_ALLOW = $(SYNTH_ALLOW_ASSERTIONS)
+
+# Rule V0.M1.AUX.3 over the whole GDS, as for the ECO's top
+$(TOP8)/reports/v0_m1_aux3.txt: $(TOP8)/final/wdec_top8.gds $(call stamp,scripts/deck_rule.py)
+	mkdir -p $(TOP8)/aux3 $(TOP8)/reports $(TOP8)/logs
+	rm -f $@ $(TOP8)/aux3/rule.lyrdb
+	python3 scripts/deck_rule.py script --deck $(ECO1_DECK) --rule V0.M1.AUX.3 --script $(TOP8)/aux3/rule.drc \
+	    --threads $(THREADS)
+	klayout -b -r $(TOP8)/aux3/rule.drc -rd input=$< -rd topcell=wdec_top8 -rd report=$(TOP8)/aux3/rule.lyrdb \
+	    2>&1 | tee $(TOP8)/logs/aux3.log
+	python3 scripts/deck_rule.py count --rule V0.M1.AUX.3 --report $(TOP8)/aux3/rule.lyrdb --gds $< \
+	    --result $(TOP8)/aux3/result.txt
+	cp $(TOP8)/aux3/result.txt $@
+
+.PHONY: top8-aux3 top8-layout
+top8-aux3: $(TOP8)/reports/v0_m1_aux3.txt
+
+# The eight-lane top with its views, ready for sign-off
+top8-layout: top8-gds top8-views top8-aux3

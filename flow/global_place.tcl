@@ -3,6 +3,22 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage 3_pdn
 
+# Put the units that the level holds in regions of the spine into them
+if {[info exists spine_regions]} {
+    set block [ord::get_db_block]
+    foreach {unit span} $spine_regions {
+        set group [$block findGroup $unit]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[string match "$unit.*" [$inst getName]]} {
+                $group addInst $inst
+                incr members
+            }
+        }
+        puts "Spine region $unit: $members cells"
+    }
+}
+
 # Spread the cells for wire length alone, with the free pins floating on their edges
 global_placement -skip_io -density $place_density
 

@@ -101,6 +101,19 @@ if {$members != 2} {
     error "found $members flip-flops of $reset_synchronizer, expected 2"
 }
 
+# Regions of the spine for the units that the level names, as fractions of the die's width. Their
+# cells join them at the first global placement, after scan insertion has replaced the flip-flops.
+if {[info exists spine_regions]} {
+    foreach {unit span} $spine_regions {
+        lassign $span west east
+        set region [odb::dbRegion_create $block $unit]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($west * $die_width * $dbu)}] [expr {round(($spine_bottom + $macro_halo) * $dbu)}] \
+            [expr {round($east * $die_width * $dbu)}] [expr {round(($spine_top - $macro_halo) * $dbu)}]
+        odb::dbGroup_create $region $unit
+    }
+}
+
 # Keep the channels between lanes free of rows, and add taps
 tapcell -distance $tap_distance \
     -tapcell_master $tap_cell \

@@ -28,12 +28,12 @@ STRAP_HALF = 1.0                  # half of a 2 um strap
 MESH_PITCH = 8.4
 
 # Bump map of each top: first pad's centre, columns and die width (um). The eight-lane die is
-# 680.83 x 270.0 um, so its map has a fourteenth column and its rows are centred on the taller die.
+# 680.83 x 267.84 um, so its map has a fourteenth column and its rows are centred on the taller die.
 # Its first column stands where the pads cover as many VDD straps as VSS straps and the last pad
 # ends inside the die.
 MAPS = {
     "wdec_top": {"first_x": 22.91, "first_y": 30.68, "columns": 13, "die_width": 654.91},
-    "wdec_top8": {"first_x": 21.5, "first_y": 35.0, "columns": 14, "die_width": 680.83},
+    "wdec_top8": {"first_x": 21.5, "first_y": 33.92, "columns": 14, "die_width": 680.83},
 }
 
 
