@@ -6,16 +6,19 @@ load_stage 3_pdn
 # Put the units that the level holds in regions of the spine into them
 if {[info exists spine_regions]} {
     set block [ord::get_db_block]
-    foreach {unit span} $spine_regions {
-        set group [$block findGroup $unit]
+    dict for {name region_spec} $spine_regions {
+        set group [$block findGroup $name]
         set members 0
         foreach inst [$block getInsts] {
-            if {[string match "$unit.*" [$inst getName]]} {
-                $group addInst $inst
-                incr members
+            foreach unit [lindex $region_spec 0] {
+                if {[string match "$unit.*" [$inst getName]]} {
+                    $group addInst $inst
+                    incr members
+                    break
+                }
             }
         }
-        puts "Spine region $unit: $members cells"
+        puts "Spine region $name: $members cells"
     }
 }
 

@@ -101,16 +101,19 @@ if {$members != 2} {
     error "found $members flip-flops of $reset_synchronizer, expected 2"
 }
 
-# Regions of the spine for the units that the level names, as fractions of the die's width. Their
-# cells join them at the first global placement, after scan insertion has replaced the flip-flops.
+# Regions of the spine for the units that the level names: west and east as fractions of the die's
+# width, bottom and top as fractions of the spine's height. The units' cells join their region at the
+# first global placement, after scan insertion has replaced the flip-flops.
 if {[info exists spine_regions]} {
-    foreach {unit span} $spine_regions {
-        lassign $span west east
-        set region [odb::dbRegion_create $block $unit]
+    set spine_low [expr {$spine_bottom + $macro_halo}]
+    set spine_span [expr {$spine_top - $macro_halo - $spine_low}]
+    dict for {name region_spec} $spine_regions {
+        lassign $region_spec units west east bottom top
+        set region [odb::dbRegion_create $block $name]
         $region setRegionType INCLUSIVE
-        odb::dbBox_create $region [expr {round($west * $die_width * $dbu)}] [expr {round(($spine_bottom + $macro_halo) * $dbu)}] \
-            [expr {round($east * $die_width * $dbu)}] [expr {round(($spine_top - $macro_halo) * $dbu)}]
-        odb::dbGroup_create $region $unit
+        odb::dbBox_create $region [expr {round($west * $die_width * $dbu)}] [expr {round(($spine_low + $bottom * $spine_span) * $dbu)}] \
+            [expr {round($east * $die_width * $dbu)}] [expr {round(($spine_low + $top * $spine_span) * $dbu)}]
+        odb::dbGroup_create $region $name
     }
 }
 

@@ -11,11 +11,18 @@ source [file join [file dirname [info script]] wdec_top.tcl]
 # can add a step and pass the die-area goal.
 set spine_height 56.16
 
-# The spine no longer runs past the lanes, so the dispatcher is held between the first column's
-# lanes and the APB logic at the centre, under the APB pins. Left free, the APB logic follows its
-# staging area towards the dispatcher (top8-place-1). Other cells stay out of a region, so each is
-# cut to about four times its unit's cell area (top8-place-2).
+# The spine no longer runs past the lanes, so the input skid buffer and the dispatcher are held at
+# its west end, next to the stream pins, and the APB logic at the centre of its south half, under the
+# APB pins. Left free, the APB logic followed its staging area towards the dispatcher (top8-place-1).
+# The placer keeps other cells out of a region, so a full-height region at the centre pushed the
+# spine's stages out of their columns (top8-place-4).
 set spine_regions {
-    u_dispatch {0.19 0.245}
-    u_control.u_apb {0.47 0.53}
+    west {{u_in_skid u_dispatch} 0.02 0.12 0.0 1.0}
+    apb {{u_control.u_apb} 0.46 0.54 0.0 0.5}
 }
+
+# Clock tree
+# The rule of double width and spacing reaches one level further than in the six-lane top, since the
+# first tree's branches into the fourth column ran over 100 um on the default clock layers
+# (top8-place-4).
+set clock_trunk_levels 2
