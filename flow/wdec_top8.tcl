@@ -1,6 +1,7 @@
 # Eight-lane top settings
 
-# The derivative takes the top's settings and changes the outline alone
+# The derivative takes the top's settings and changes the outline, the spine's regions and the
+# clock trunk
 source [file join [file dirname [info script]] wdec_top.tcl]
 
 # Floorplan

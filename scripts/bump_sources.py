@@ -32,8 +32,8 @@ MESH_PITCH = 8.4
 # Its first column stands where the pads cover as many VDD straps as VSS straps and the last pad
 # ends inside the die.
 MAPS = {
-    "wdec_top": {"first_x": 22.91, "first_y": 30.68, "columns": 13, "die_width": 654.91},
-    "wdec_top8": {"first_x": 21.5, "first_y": 33.92, "columns": 14, "die_width": 680.83},
+    "wdec_top": {"first_x": 22.91, "first_y": 30.68, "columns": 13, "die_width": 654.91, "die_height": 261.36},
+    "wdec_top8": {"first_x": 21.5, "first_y": 33.92, "columns": 14, "die_width": 680.83, "die_height": 267.84},
 }
 
 
@@ -50,6 +50,8 @@ def sources(top="wdec_top"):
     bumps = MAPS[top]
     if bumps["first_x"] + (bumps["columns"] - 1) * PAD_PITCH + PAD_HALF > bumps["die_width"]:
         sys.exit(f"bump_sources: the last pad column of {top} ends outside its die")
+    if bumps["first_y"] + (PAD_ROWS - 1) * PAD_PITCH + PAD_HALF > bumps["die_height"]:
+        sys.exit(f"bump_sources: the last pad row of {top} ends outside its die")
     points = {"VDD": [], "VSS": []}
     for i in range(bumps["columns"]):
         for j in range(PAD_ROWS):

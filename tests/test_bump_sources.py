@@ -89,6 +89,27 @@ class BumpSourcesTest(unittest.TestCase):
         vdd_straps = set(bump_sources.strap_centres("VDD"))
         self.assertFalse(vdd_straps & {p[0] for p in points["VSS"]})
 
+    def test_eight_lane_map_spans_its_die(self):
+        points = bump_sources.sources("wdec_top8")
+        xs = [x for net in points.values() for x, _ in net]
+        self.assertGreater(max(xs), 654.91)
+        self.assertLess(max(xs) + 1.0, 680.83)
+        self.assertEqual(len(points["VDD"]), 290)
+        self.assertEqual(len(points["VSS"]), 290)
+
+    def test_map_past_its_die_fails(self):
+        saved = dict(bump_sources.MAPS["wdec_top8"])
+        try:
+            bump_sources.MAPS["wdec_top8"]["columns"] = 15
+            with self.assertRaises(SystemExit):
+                bump_sources.sources("wdec_top8")
+            bump_sources.MAPS["wdec_top8"].update(saved)
+            bump_sources.MAPS["wdec_top8"]["first_y"] = 60.0
+            with self.assertRaises(SystemExit):
+                bump_sources.sources("wdec_top8")
+        finally:
+            bump_sources.MAPS["wdec_top8"].update(saved)
+
 
 if __name__ == "__main__":
     unittest.main()
