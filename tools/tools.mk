@@ -44,16 +44,31 @@ env FLOW_DIR=$(CURDIR)/flow SYNTH_TOP=$(1) SYNTH_OUT=$(2) \
 endef
 
 # One stage script of the layout flow: level, stage script, netlist, Liberty and LEF of hardened blocks,
-# and optionally the level's folder (build/<level> by default), more environment settings and the log's
-# name (the script's by default).
+# and optionally the level's folder (build/<level> by default), more environment settings, the log's
+# name (the script's by default) and a run record to write.
 # Under --no-guess a constraint that matches nothing, or anything else dropped or guessed, stops the run.
+# With STAGE_DEADLINE set, in seconds, a stage that runs longer ends early with exit code 5.
 define run_stage
 mkdir -p $(or $(6),$(BUILD)/$(1))/logs
 env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(or $(6),$(BUILD)/$(1)) \
     SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc DONT_USE=$(DONT_USE) NETLIST=$(3) BLOCK_LIBS="$(4)" BLOCK_LEFS="$(5)" \
     STAGE_HOOK=$(CURDIR)/tools/laypnr_checks.tcl REPAIR_HOOK=$(CURDIR)/tools/laypnr_repair.tcl $(7) \
-    $(PNR_TOOL) --no-guess $(foreach code,$(PNR_ALLOW),--allow $(code)) -threads $(THREADS) -exit $(CURDIR)/flow/$(2) \
+    $(PNR_TOOL) --no-guess $(foreach code,$(PNR_ALLOW),--allow $(code)) $(if $(9),--run-record $(9)) \
+    $(if $(STAGE_DEADLINE),-deadline $(STAGE_DEADLINE)) -threads $(THREADS) -exit $(CURDIR)/flow/$(2) \
     2>&1 | tee $(or $(6),$(BUILD)/$(1))/logs/$(or $(8),$(basename $(2))).log
+endef
+
+# One ECO route round: run_stage's first eight arguments, with the log's name, then the files that the
+# round must write.
+# The round leaves the nets that it holds bare on purpose, so laypnr's end-of-run checks fail on
+# check routed, and on route_violations where violations are left for the next round to release.
+# The run record must show exactly that end: exit code 1 after the script's own end, no error, no
+# other check failed, and each file as this run wrote it. A crash, a deadline or a script error fails.
+define run_round
+rm -f $(or $(6),$(BUILD)/$(1))/logs/$(8).run.json $(9)
+$(call run_stage,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(or $(6),$(BUILD)/$(1))/logs/$(8).run.json) || status=$$?; \
+    python3 tools/laypnr_round.py --status $${status:-0} --record $(or $(6),$(BUILD)/$(1))/logs/$(8).run.json \
+    --must-fail routed --may-fail route_violations --output $(9)
 endef
 
 # One session of the layout tool on a script with the level's settings, as for views and reports, and
