@@ -4,9 +4,10 @@
 
 ci: ci-unit ci-bench ci-flow ci-equiv ci-floorplan ci-early
 
-# Unit tests of the model and the scripts
+# Unit tests of the model, the scripts and the tools' helpers
 ci-unit:
 	python3 -m unittest discover -s tests -v
+	python3 -m unittest discover -s tools -v
 	python3 scripts/test_check_floorplan.py
 
 # Testbench, its coverage, design description, locked limits and mutants at both levels, and the

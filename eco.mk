@@ -44,19 +44,23 @@ $(ECO1)/eco1_edit.odb: $(TOP)/final/wdec_top.def $(ECO1)/patch/edits.txt $(call 
 # edited database and releases the held nets that the last one left in or next to a violation, until
 # a round adds none. The routed nets are then spliced into the edited layout, whose other wires are
 # as released.
+# A round leaves the held nets bare, so the router's own end-of-run checks fail. The round passes
+# only on that end, with the nets that it routes all wired and the held ones all bare.
+ECO1_ROUND_OUTPUTS = $(addprefix $(ECO1)/,eco1_held.def eco1_release_next.txt eco1_routed_count.txt reports/eco1_drc.rpt)
+
 .PHONY: eco1-route-round
 eco1-route-round:
-	$(call ECO1_STEP,droute)
+	$(call run_round,wdec_top,eco1.tcl,,$(ECO1_BLOCK_LIB),$(ECO1_BLOCK_LEF),$(ECO1),$(strip \
+	    ECO_STEP=droute ECO_START=$(TOP)/final/wdec_top.odb ECO_EDITS=$(ECO1)/patch/edits.txt),eco1_droute,$(ECO1_ROUND_OUTPUTS))
+	python3 scripts/eco_round.py --def $(ECO1)/eco1_held.def --routes $(ECO1)/eco1_nets.txt $(ECO1)/eco1_release.txt \
+	    --count $(ECO1)/eco1_routed_count.txt
 
-$(ECO1)/eco1_held.def: $(ECO1)/eco1_edit.odb
-	rm -f $(ECO1)/eco1_release.txt $(ECO1)/eco1_release_next.txt $(ECO1)/eco1_held.def
+$(ECO1)/eco1_held.def: $(ECO1)/eco1_edit.odb $(call stamp,scripts/eco_round.py tools/laypnr_round.py)
+	rm -f $(ECO1)/eco1_release.txt
 	touch $(ECO1)/eco1_release.txt
 	for round in 1 2 3 4 5 6; do \
 	    echo "ECO: routing round $$round"; \
-	    rm -f $(ECO1)/eco1_release_next.txt $(ECO1)/eco1_held.def; \
-	    $(MAKE) --no-print-directory eco1-route-round || true; \
-	    test -f $(ECO1)/eco1_release_next.txt -a -f $(ECO1)/eco1_held.def || \
-	        { echo "ECO: round $$round ended without its DEF and release list"; exit 1; }; \
+	    $(MAKE) --no-print-directory eco1-route-round || { echo "ECO: round $$round failed"; exit 1; }; \
 	    cmp -s $(ECO1)/eco1_release.txt $(ECO1)/eco1_release_next.txt && break; \
 	    mv $(ECO1)/eco1_release_next.txt $(ECO1)/eco1_release.txt; \
 	done
