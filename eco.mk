@@ -125,3 +125,9 @@ $(ECO1)/reports/v0_m1_aux3.txt: $(ECO1)/final/wdec_top.gds $(call stamp,scripts/
 
 .PHONY: eco1-aux3
 eco1-aux3: $(ECO1)/reports/v0_m1_aux3.txt
+
+# Rounds on copies of the edited layout: the first round as built must pass, and one cut short by a
+# deadline and one whose step holds a net that it should route must fail
+.PHONY: eco1-round-faults
+eco1-round-faults: $(ECO1)/eco1_edit.odb
+	bash scripts/eco1_round_faults.sh $(BUILD) $(THREADS)
