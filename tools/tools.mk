@@ -71,6 +71,9 @@ $(call run_stage,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(or $(6),$(BUILD)/$(1)
     --must-fail routed --may-fail route_violations --output $(9)
 endef
 
+# Sources of run_round's check, so that the rounds are redone when it changes
+ROUND_CHECK_FILES := tools/laypnr_round.py
+
 # One session of the layout tool on a script with the level's settings, as for views and reports, and
 # optionally the level's folder
 define run_session
