@@ -55,7 +55,7 @@ eco1-route-round:
 	python3 scripts/eco_round.py --def $(ECO1)/eco1_held.def --routes $(ECO1)/eco1_nets.txt $(ECO1)/eco1_release.txt \
 	    --count $(ECO1)/eco1_routed_count.txt
 
-$(ECO1)/eco1_held.def: $(ECO1)/eco1_edit.odb $(call stamp,scripts/eco_round.py tools/laypnr_round.py)
+$(ECO1)/eco1_held.def: $(ECO1)/eco1_edit.odb $(call stamp,scripts/eco_round.py $(ROUND_CHECK_FILES))
 	rm -f $(ECO1)/eco1_release.txt
 	touch $(ECO1)/eco1_release.txt
 	for round in 1 2 3 4 5 6; do \
