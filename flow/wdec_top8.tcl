@@ -1,7 +1,6 @@
 # Eight-lane top settings
 
-# The derivative takes the top's settings and changes the outline, the spine's regions and the
-# clock trunk
+# The derivative takes the top's settings and changes the outline and the spine's regions
 source [file join [file dirname [info script]] wdec_top.tcl]
 
 # Floorplan
@@ -12,18 +11,15 @@ source [file join [file dirname [info script]] wdec_top.tcl]
 # can add a step and pass the die-area goal.
 set spine_height 56.16
 
-# The spine no longer runs past the lanes, so the input skid buffer and the dispatcher are held at
-# its west end, next to the stream pins, and the APB logic at the centre of its south half, under the
-# APB pins. Left free, the APB logic followed its staging area towards the dispatcher (top8-place-1).
-# The placer keeps other cells out of a region, so a full-height region at the centre pushed the
-# spine's stages out of their columns (top8-place-4).
+# The dispatcher is held at the spine's west end and the APB logic at the centre of its south half,
+# under the APB pins. Left free, the APB logic followed its staging area towards the dispatcher
+# (top8-place-1), and with the APB logic held the dispatcher and input skid buffer followed it to the
+# second column (top8-place-7). The placer keeps every other cell, clock and hold buffers among them,
+# out of a region, so the regions are kept small: a full-height region at the centre pushed the
+# spine's stages out of their columns (top8-place-4), and one region for the input skid buffer and
+# dispatcher left their clock leaves outside it and missed setup and skew at the clock tree
+# (top8-place-6).
 set spine_regions {
-    west {{u_in_skid u_dispatch} 0.02 0.12 0.0 1.0}
+    dispatch {{u_dispatch} 0.03 0.085 0.0 1.0}
     apb {{u_control.u_apb} 0.46 0.54 0.0 0.5}
 }
-
-# Clock tree
-# The rule of double width and spacing reaches one level further than in the six-lane top, since the
-# first tree's branches into the fourth column ran over 100 um on the default clock layers
-# (top8-place-4).
-set clock_trunk_levels 2
