@@ -11,15 +11,14 @@ source [file join [file dirname [info script]] wdec_top.tcl]
 # can add a step and pass the die-area goal.
 set spine_height 56.16
 
-# The dispatcher is held at the spine's west end and the APB logic at the centre of its south half,
-# under the APB pins. Left free, the APB logic followed its staging area towards the dispatcher
-# (top8-place-1), and with the APB logic held the dispatcher and input skid buffer followed it to the
-# second column (top8-place-7). The placer keeps every other cell, clock and hold buffers among them,
-# out of a region, so the regions are kept small: a full-height region at the centre pushed the
-# spine's stages out of their columns (top8-place-4), and one region for the input skid buffer and
-# dispatcher left their clock leaves outside it and missed setup and skew at the clock tree
-# (top8-place-6).
+# The APB logic is held at the centre of the spine's south half, under the APB pins. Left free, it
+# followed its staging area towards the dispatcher (top8-place-1). The placer keeps every other cell,
+# clock and hold buffers among them, out of a region, so the region is small and low: at full height
+# it pushed the spine's stages out of their columns (top8-place-4). The dispatcher is left where the
+# placer puts it, in the second column's stretch. Each region that held it at the west end missed:
+# with the input skid buffer, the clock leaves stood outside and setup failed at the clock tree
+# (top8-place-6), and alone, at the west edge or in the first column, the global route overflowed
+# where the spine's buses crossed the region's edge (top8-place-8 to -10).
 set spine_regions {
-    dispatch {{u_dispatch} 0.03 0.085 0.0 1.0}
     apb {{u_control.u_apb} 0.46 0.54 0.0 0.5}
 }
