@@ -28,6 +28,9 @@ $(eval $(call level_rules,wdec_top8,top8,wdec_lane,$(LANE)/views/wdec_lane_SS.li
 $(eval $(call handoff_rules,wdec_top8,top8,$(TOP8),wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,$(LANE)/final/wdec_lane.gds))
 $(TOP8)/synth/wdec_top8.v: SYNTH_ALLOW = $(SYNTH_ALLOW_ASSERTIONS)
 
+# The input budget that the SDC views time into a register
+SDC_VIEW_PORTS_wdec_top8 := s_axis_tdata[*]
+
 # Rule V0.M1.AUX.3 over the whole GDS, as for the ECO's top
 $(TOP8)/reports/v0_m1_aux3.txt: $(TOP8)/final/wdec_top8.gds $(call stamp,scripts/deck_rule.py)
 	mkdir -p $(TOP8)/aux3 $(TOP8)/reports $(TOP8)/logs

@@ -29,11 +29,13 @@ MESH_PITCH = 8.4
 
 # Bump map of each top: first pad's centre, columns and die width (um). The eight-lane die is
 # 680.83 x 267.84 um, so its map has a fourteenth column and its rows are centred on the taller die.
-# Its first column stands where the pads cover as many VDD straps as VSS straps and the last pad
-# ends inside the die.
+# Its first column stands where every VDD pad covers two straps, so that the east lanes, whose drop
+# is the block's worst, get both VDD straps of each pad. From 21.5 um, with as many VDD as VSS
+# straps, the VDD pads over those lanes covered one strap each and VDD dropped 2.10% at lane 6
+# (top8-ir-1), and from 15.2 um VDD dropped 1.85% and VSS 1.85% (top8-ir-2).
 MAPS = {
     "wdec_top": {"first_x": 22.91, "first_y": 30.68, "columns": 13, "die_width": 654.91, "die_height": 261.36},
-    "wdec_top8": {"first_x": 21.5, "first_y": 33.92, "columns": 14, "die_width": 680.83, "die_height": 267.84},
+    "wdec_top8": {"first_x": 15.2, "first_y": 33.92, "columns": 14, "die_width": 680.83, "die_height": 267.84},
 }
 
 

@@ -94,8 +94,10 @@ class BumpSourcesTest(unittest.TestCase):
         xs = [x for net in points.values() for x, _ in net]
         self.assertGreater(max(xs), 654.91)
         self.assertLess(max(xs) + 1.0, 680.83)
-        self.assertEqual(len(points["VDD"]), 290)
-        self.assertEqual(len(points["VSS"]), 290)
+        self.assertEqual(len(points["VDD"]), 350)
+        self.assertEqual(len(points["VSS"]), 265)
+        # every VDD pad feeds two straps, ten points
+        self.assertEqual(len(points["VDD"]), 14 * 5 // 2 * 10)
 
     def test_map_past_its_die_fails(self):
         saved = dict(bump_sources.MAPS["wdec_top8"])
