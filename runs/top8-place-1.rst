@@ -70,7 +70,17 @@ fast     +172.1         +6.1           266.6 to    60.7 ps
 The latest clock pin at the slow corner is the ``clk`` reset synchronizer in its fence at the
 southwest corner, which the tree balances against the lanes, and the earliest is an SRAM clock pin
 of lane 2, which may be clocked early. Both stay within the 595 ps insertion and 100 ps skew
-limits. The top's own tree reaches the lanes' clock pins between 177.5 and about 250 ps.
+limits. The clock tree stage loads both corners, so its latency report's earliest lane pin (177.5
+ps) is a fast-corner figure. At the slow corner its setup report has lane 0's clock pin at 335.3
+ps.
+
+Later placements
+----------------
+
+The review of this floorplan found that the full-height APB region pushed the spine's stages out
+of their columns, and that the dispatcher's region lay at the east end of the first column. The
+placements that followed, top8-place-5 to top8-place-11, are recorded with the first route in
+``runs/top8-route-1.rst``.
 
 Not yet done
 ------------
