@@ -267,3 +267,138 @@ failing on release 1.0.
      - Both stated in the interface document. The snapshot is still taken exactly
        once.
      - run handshake (one snapshot, before or after)
+
+Eight-lane derivative of release 1.2
+------------------------------------
+
+The eight-lane top ``wdec_top8`` reuses the released lane and changes the top alone. Rows DR-13
+to DR-15 come from the review of its plan, and rows ER-1 to ER-12 from a review of its floorplan,
+clock, power and scan plan on the trial's placement and first clock tree (``runs/top8-place-1.rst``,
+placements top8-place-1 to -4), made before the first route by reading the settings, scripts and
+layout files. That review ran no layout stage, timer or sign-off check, so its IR rows are reasoning
+that the runs named in the last column then measured. Figures are given with their run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-13
+     - high
+     - The released bump map has 13 columns and ends at x = 630.9 um, while the
+       eight-lane die is 680.8 um wide, so the east lanes would stand about 41 um
+       past the last bump column with a third more current in the block.
+     - The derivative has its own map on the same 50 um pitch, 14 columns across its
+       die, written by the same generator, and the grid is judged with the power
+       and IR checks alone.
+     - ``runs/top8-route-1.rst`` (top8-ir-2: VDD 1.85%, VSS 1.85%) and the IR split
+       check on the final layout
+   * - DR-14
+     - medium
+     - A 2.5:1 outline after the floorplan's rounding is 272.16 um high and 185,295
+       um², over the die-area goal of 185,000 um².
+     - The spine is 56.16 um high, so the die is 680.83 x 267.84 um, 2.54:1 and
+       182,354 um².
+     - outline check and the die-area goal of the derivative's sign-off
+   * - DR-15
+     - medium
+     - At eight lanes the input port bounds raw chunks and Huffman chunks with long
+       codes, and the bench exempted from 99.5% every run that needs 90% of the port.
+     - The specification derives each port-bound run's bound from its beats, and the
+       bench holds each run to its bound.
+     - raw and uniform runs at eight lanes, with their bounds, and the workload
+       figure (``runs/verif-5.rst``)
+   * - ER-1
+     - high
+     - The 50 um bump pitch does not divide the 8.4 um pitch of the M9 straps, so with
+       the first column at 21.5 um every VDD pad over the east lanes covered a single
+       strap, where the released worst drop already lay.
+     - The first column stands at 15.2 um, where every VDD pad covers two straps.
+       From 21.5 um VDD dropped 2.10% at lane 6.
+     - ``runs/top8-route-1.rst`` (top8-ir-1 and top8-ir-2)
+   * - ER-2
+     - medium
+     - IR was deferred to the first routed layout, while the plan judges the first
+       grid before placement goes on.
+     - The IR check reads extracted wires, so it needs a routed layout. The grid is
+       the six-lane one and the bump map changes nothing in the layout, so the map
+       was chosen on the first routed layout before any closure work.
+     - ``runs/top8-route-1.rst``
+   * - ER-3
+     - low
+     - The generator's maps held no die height, so a taller die would not be checked
+       against the rows. The plan gives the released pitch as 50.4 um, while the map
+       uses 50 um.
+     - Each map names its die height, and a row past it fails the generator.
+     - unit tests of ``scripts/bump_sources.py``
+   * - ER-4
+     - medium
+     - A region at full spine height for the APB logic, at the boundary of the second
+       and third columns, pushed the broadcast and merge stages out of their columns
+       (broadcast stage 2 with 17 of 534 flip-flops in its column), because the
+       placer keeps every other cell out of a region.
+     - The APB region covers the south half of the spine only. Every broadcast stage
+       and three of the four merge stages now stand in their own column, and the
+       merge stage of the second column stands just inside the third.
+     - ``runs/top8-route-1.rst``, stage medians
+   * - ER-5
+     - medium
+     - The dispatcher's region lay at the east end of the first column, not at the
+       spine's west end, and the input skid buffer spread around it with up to five
+       hold buffers on a stream bit.
+     - Not fixed. Every region that held the dispatcher at the west end failed,
+       at the clock tree (top8-place-6) or at the global route (top8-place-8 to
+       -10), so the dispatcher is placed freely, in the second column's stretch.
+       Hold buffers are 2.2% of the cell area.
+     - ``runs/top8-route-1.rst``, listed in the release notes
+   * - ER-6
+     - medium
+     - Clock nets below the trunk's rule run over 100 um to the fourth column on the
+       default clock layers, where the tree was estimated on M6 and M7.
+     - The rule one level deeper was tried with top8-place-5 and dropped with it.
+       The flat check measures insertion on the routed layout.
+     - flat timing check on the final layout (insertion at most 595 ps)
+   * - ER-7
+     - medium
+     - Flat skew at the first tree was 86.3 ps of 100 ps, and the trial record gave a
+       fast-corner lane pin arrival as if it were slow.
+     - The record is corrected. Skew is judged flat on the routed layout.
+     - flat timing check on the final layout (skew at most 100 ps)
+   * - ER-8
+     - medium
+     - The clock gate of broadcast stage 3 stood in column 2, with its clock 262 ps
+       before the register that feeds its enable.
+     - This followed from ER-4, which moved the stages into their columns.
+     - sign-off timing and the flat timing check
+   * - ER-9
+     - low
+     - The outline (2.54:1, 182,354 um², channels 11.81 to 11.95 um), the M7 supply
+       pairs on every lane's centre line and the pins hold. The plan's text still
+       gives the 47.52 um spine.
+     - The specification gives the derivative's spine and outline.
+     - outline check
+   * - ER-10
+     - low
+     - The scan plan holds: 45 ports, four ``clk`` chains of up to 2,009 flip-flops
+       and a ``pclk`` chain of 678, each in one domain, with the 1.1 fix's
+       registers in them.
+     - None.
+     - scan shift check on the final layout
+   * - ER-11
+     - low
+     - Budgets hold: 23,959 own cells at synthesis against 28,000, hold-fix 3.1% of
+       cell area and SLVT 2.8% of instances at the first tree. The specification's
+       sizing text calls the eight-lane placed count "over the top's limit", which
+       the size check does not count.
+     - The specification's text is reworded.
+     - size check of the derivative's sign-off and the cell checks
+   * - ER-12
+     - low
+     - Comments gave the APB region as about four times its cells' area (it was 7.9)
+       and said the derivative changes the outline alone.
+     - Corrected.
+     - reading only
