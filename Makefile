@@ -225,6 +225,23 @@ ci-floorplan: lane-check
 clean:
 	rm -rf $(LANE) $(TOP) $(STAMPS)
 
+# Rule V0.M1.AUX.3 over the whole GDS of a top: level, folder. The router does not know the rule and
+# the sign-off DRC samples its windows, so the rule is taken alone from the kit's deck and read
+# everywhere.
+AUX3_DECK := $(shell echo 'source flow/platform.tcl; puts $$platform_dir' | tclsh)/drc/asap7.lydrc
+define aux3_rules
+$(2)/reports/v0_m1_aux3.txt: $(2)/final/$(1).gds $(call stamp,scripts/deck_rule.py)
+	mkdir -p $(2)/aux3 $(2)/reports $(2)/logs
+	rm -f $$@ $(2)/aux3/rule.lyrdb
+	python3 scripts/deck_rule.py script --deck $(AUX3_DECK) --rule V0.M1.AUX.3 --script $(2)/aux3/rule.drc \
+	    --threads $(THREADS)
+	klayout -b -r $(2)/aux3/rule.drc -rd input=$$< -rd topcell=$(1) -rd report=$(2)/aux3/rule.lyrdb \
+	    2>&1 | tee $(2)/logs/aux3.log
+	python3 scripts/deck_rule.py count --rule V0.M1.AUX.3 --report $(2)/aux3/rule.lyrdb --gds $$< \
+	    --result $(2)/aux3/result.txt
+	cp $(2)/aux3/result.txt $$@
+endef
+
 # Functional ECOs of the released top
 include eco.mk
 

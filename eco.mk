@@ -108,20 +108,8 @@ checks-eco1: $(ECO1)/scan_chains.txt
 .PHONY: eco1-layout
 eco1-layout: top-gds top-views eco1-gds eco1-views eco1-aux3
 
-# Rule V0.M1.AUX.3 over the whole GDS. The router does not know it and the sign-off DRC samples its
-# windows, so the rule is taken alone from the kit's deck and read everywhere.
-ECO1_DECK := $(shell echo 'source flow/platform.tcl; puts $$platform_dir' | tclsh)/drc/asap7.lydrc
-
-$(ECO1)/reports/v0_m1_aux3.txt: $(ECO1)/final/wdec_top.gds $(call stamp,scripts/deck_rule.py)
-	mkdir -p $(ECO1)/aux3 $(ECO1)/reports $(ECO1)/logs
-	rm -f $@ $(ECO1)/aux3/rule.lyrdb
-	python3 scripts/deck_rule.py script --deck $(ECO1_DECK) --rule V0.M1.AUX.3 --script $(ECO1)/aux3/rule.drc \
-	    --threads $(THREADS)
-	klayout -b -r $(ECO1)/aux3/rule.drc -rd input=$< -rd topcell=wdec_top -rd report=$(ECO1)/aux3/rule.lyrdb \
-	    2>&1 | tee $(ECO1)/logs/aux3.log
-	python3 scripts/deck_rule.py count --rule V0.M1.AUX.3 --report $(ECO1)/aux3/rule.lyrdb --gds $< \
-	    --result $(ECO1)/aux3/result.txt
-	cp $(ECO1)/aux3/result.txt $@
+# Rule V0.M1.AUX.3 over the whole GDS
+$(eval $(call aux3_rules,wdec_top,$(ECO1)))
 
 .PHONY: eco1-aux3
 eco1-aux3: $(ECO1)/reports/v0_m1_aux3.txt

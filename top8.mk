@@ -31,17 +31,8 @@ $(TOP8)/synth/wdec_top8.v: SYNTH_ALLOW = $(SYNTH_ALLOW_ASSERTIONS)
 # The input budget that the SDC views time into a register
 SDC_VIEW_PORTS_wdec_top8 := s_axis_tdata[*]
 
-# Rule V0.M1.AUX.3 over the whole GDS, as for the ECO's top
-$(TOP8)/reports/v0_m1_aux3.txt: $(TOP8)/final/wdec_top8.gds $(call stamp,scripts/deck_rule.py)
-	mkdir -p $(TOP8)/aux3 $(TOP8)/reports $(TOP8)/logs
-	rm -f $@ $(TOP8)/aux3/rule.lyrdb
-	python3 scripts/deck_rule.py script --deck $(ECO1_DECK) --rule V0.M1.AUX.3 --script $(TOP8)/aux3/rule.drc \
-	    --threads $(THREADS)
-	klayout -b -r $(TOP8)/aux3/rule.drc -rd input=$< -rd topcell=wdec_top8 -rd report=$(TOP8)/aux3/rule.lyrdb \
-	    2>&1 | tee $(TOP8)/logs/aux3.log
-	python3 scripts/deck_rule.py count --rule V0.M1.AUX.3 --report $(TOP8)/aux3/rule.lyrdb --gds $< \
-	    --result $(TOP8)/aux3/result.txt
-	cp $(TOP8)/aux3/result.txt $@
+# Rule V0.M1.AUX.3 over the whole GDS
+$(eval $(call aux3_rules,wdec_top8,$(TOP8)))
 
 .PHONY: top8-aux3 top8-layout
 top8-aux3: $(TOP8)/reports/v0_m1_aux3.txt
