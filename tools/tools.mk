@@ -121,6 +121,14 @@ printf '%s\n' \
 cd $(2) && $(EQUIV_TOOL) --config job.yaml
 endef
 
+# Reference elaboration of RTL, as the equivalence check reads it: top module, folder, RTL files named
+# relative to that folder. The run writes ref.v, ref.v.boxes and ref.findings there, which name no
+# path outside the folder, so that the results of two folders compare byte for byte.
+define elaborate_reference
+cd $(2) && $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(LIBERTY_SS) $(SRAM_LIB),--lib $(lib)) \
+    --findings ref.findings -o ref.v $(3) 2>&1 | tee ref.log
+endef
+
 # Simulation of a testbench file list: list, top, test name, seed
 define simulate
 $(SIM_TOOL) sim --threads $(THREADS) -f $(1) --top $(2) +test=$(3) --seed $(4)
