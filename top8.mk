@@ -39,3 +39,32 @@ top8-aux3: $(TOP8)/reports/v0_m1_aux3.txt
 
 # The eight-lane top with its views, ready for sign-off
 top8-layout: top8-gds top8-views top8-aux3
+
+# The lane's RTL must not follow NUM_LANES. Elaborate wdec_lane from the copy and from rtl/ and require
+# identical references, and require that no lane file but the package differs in text. The two folders
+# can be set on the command line to try the check on other sources.
+TOP8_LANE_CHECK := $(TOP8)/lane_rtl
+LANE_REFERENCE_RTL ?= rtl
+LANE_COPY_RTL ?= $(TOP8)/src/rtl
+LANE_FILES := $(notdir $(call design_files,wdec_lane))
+
+.PHONY: top8-lane-rtl
+
+top8-lane-rtl: $(TOP8)/src/made
+	test -n "$(LANE_FILES)"
+	rm -rf $(TOP8_LANE_CHECK) && mkdir -p $(TOP8_LANE_CHECK)/reference/rtl $(TOP8_LANE_CHECK)/copy/rtl
+	cp $(addprefix $(LANE_REFERENCE_RTL)/,$(LANE_FILES)) $(TOP8_LANE_CHECK)/reference/rtl/
+	cp $(addprefix $(LANE_COPY_RTL)/,$(LANE_FILES)) $(TOP8_LANE_CHECK)/copy/rtl/
+	@echo "top8-lane-rtl: $$(grep -ho 'NUM_LANES = [0-9]*' $(LANE_REFERENCE_RTL)/wdec_pkg.sv) in $(LANE_REFERENCE_RTL)," \
+	    "$$(grep -ho 'NUM_LANES = [0-9]*' $(LANE_COPY_RTL)/wdec_pkg.sv) in $(LANE_COPY_RTL)"
+	$(call elaborate_reference,wdec_lane,$(TOP8_LANE_CHECK)/reference,$(addprefix rtl/,$(LANE_FILES)))
+	$(call elaborate_reference,wdec_lane,$(TOP8_LANE_CHECK)/copy,$(addprefix rtl/,$(LANE_FILES)))
+	@changed=$$(for file in $(LANE_FILES); do cmp -s $(LANE_REFERENCE_RTL)/$$file $(LANE_COPY_RTL)/$$file || echo $$file; done); \
+	echo "top8-lane-rtl: lane files that differ in text:" $$changed; \
+	if [ "$$changed" != wdec_pkg.sv ]; then echo "top8-lane-rtl: FAIL, only wdec_pkg.sv may differ"; exit 1; fi
+	@for file in ref.v ref.v.boxes ref.findings; do \
+	    if ! cmp $(TOP8_LANE_CHECK)/reference/$$file $(TOP8_LANE_CHECK)/copy/$$file; then \
+	        echo "top8-lane-rtl: FAIL, wdec_lane elaborates differently from the two folders ($$file)"; exit 1; \
+	    fi; \
+	done
+	@echo "top8-lane-rtl: PASS, wdec_lane elaborates identically from both folders ($$(grep -c '^ *wire' $(TOP8_LANE_CHECK)/copy/ref.v) wires)"
