@@ -131,7 +131,7 @@ endef
 
 # Simulation of a testbench file list: list, top, test name, seed
 define simulate
-$(SIM_TOOL) sim --threads $(THREADS) -f $(1) --top $(2) +test=$(3) --seed $(4)
+$(SIM_TOOL) sim --threads $(THREADS) -f $(1) --top $(2) +test=$(3) +seed=$(4) --seed $(4)
 endef
 
 comma := ,
