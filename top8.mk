@@ -68,3 +68,13 @@ top8-lane-rtl: $(TOP8)/src/made
 	    fi; \
 	done
 	@echo "top8-lane-rtl: PASS, wdec_lane elaborates identically from both folders ($$(grep -c '^ *wire' $(TOP8_LANE_CHECK)/copy/ref.v) wires)"
+
+# Testbench of the copy, one test at a time, as make sim runs the top's
+.PHONY: top8-sim
+
+top8-sim: $(TOP8)/sim/files.f
+	$(call simulate,$<,wdec_tb,$(TEST),$(SEED))
+$(TOP8)/sim/files.f: designs/wdec_top8.json $(TOP8)/src/made
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + sys.argv[2:] + design["bench"]["files"]))' \
+	    designs/wdec_top8.json $(wildcard tb/models/*.sv) > $@
