@@ -71,6 +71,76 @@ busy lane does not hold the single ``s_axis_tready`` low.
 Words of one chunk leave in row order. Words of chunks whose rows overlap leave in
 the header order of those chunks, and words of other chunks interleave freely.
 
+Port bound at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight-lane derivative ``wdec_top8`` finishes a chunk in 256 / 8 = 32 cycles on
+average, plus one eighth of a cycle for each escape. The port carries one beat a
+cycle, and a chunk takes ``17 + E`` beats. A run is port-bound when its chunks need
+more beats than their decode cycles. Its bound is then the decode cycles over the
+beats, and otherwise the 99.5% target, so each run is held to the lower of the two.
+Without escapes only chunks of 16 exponent beats are port-bound: raw-exponent chunks,
+and Huffman streams longer than 7,680 bits. A raw chunk takes 17 + 16 = 33 beats for
+32 cycles of decode, so the raw run is bounded at 32 / 33 = 96.97%. Uniform 7-bit
+codes (15 bits a weight with the raw byte) make 14 exponent beats, or 31 beats for 32
+cycles, so that run is not port-bound and keeps 99.5%. At six lanes the decode time
+is 42.7 cycles and no chunk is port-bound.
+
+.. list-table:: Bounds of the measured runs at eight lanes
+   :header-rows: 1
+   :widths: 22 20 18 20 20
+
+   * - Run
+     - Exponent beats
+     - Beats a chunk
+     - Decode cycles a chunk
+     - Bound
+   * - raw
+     - 16
+     - 33
+     - 32
+     - 96.97%
+   * - uniform 7-bit
+     - 14
+     - 31
+     - 32
+     - 99.5%
+   * - uniform 5-bit
+     - 10
+     - 27
+     - 32
+     - 99.5%
+   * - uniform 3-bit
+     - 6
+     - 23
+     - 32
+     - 99.5%
+   * - sizes
+     - 4 to 9
+     - 21 to 26
+     - 32
+     - 99.5%
+   * - workload
+     - about 6
+     - about 23
+     - about 32.5
+     - 99.5%
+   * - escapes
+     - about 7
+     - about 24
+     - about 42
+     - 99.5%
+
+The workload needs about 71% of the port at eight lanes.
+
+A lane's next chunk must be captured while the lane decodes its current one, within
+256 cycles less the time from a completion to the next header for that lane, about
+20 cycles. A source that interleaves eight packets evenly gives each an eighth of the
+port, so a chunk takes ``8 x (17 + E)`` cycles to arrive, 264 for a raw chunk and 248
+for uniform 7-bit codes. That is too slow, and it cost the eight-lane trial its raw
+and uniform 7-bit figures. A chunk should therefore be sent at about the rate at
+which its lane takes beats (see `Verification`_).
+
 
 Decoding method
 ---------------
@@ -632,8 +702,10 @@ the ideal cycles over the measured cycles in the steady part of the run. The ide
 is one quarter of the weights plus the escapes, divided by ``NUM_LANES``. The ideal
 counts a whole cycle for each escape, and the lane absorbs most of it, so runs rich
 in escapes print figures above 100%. Raw chunks are measured in a run of their own
-(``FIGURE raw_throughput_pct``). In the eight-lane build the input port limited the
-uniform 7-bit run to 95% and the raw run to 91%, and at six lanes both reach 100%.
+(``FIGURE raw_throughput_pct``). An eight-lane trial measured 95% on the uniform 7-bit
+run and 91% on the raw run, where six lanes reach 100%. Both losses came from the
+bench's even interleave of eight packets, and the eight-lane bench now holds each run
+to its bound (`Port bound at eight lanes`_).
 
 
 Verification
@@ -678,6 +750,57 @@ six lanes, and is selected by ``+test=NAME``. You run one test with
    * - model
      - chunks written by the reference model in ``tests/cases``, checked word for
        word
+
+At six lanes the window of each throughput figure leaves out one chunk per lane at
+each end, and every measured run is held to 99.5%. The bench exempts a run that needs
+90% of the port, and at six lanes no run does.
+
+Eight-lane bench
+~~~~~~~~~~~~~~~~
+
+``make top8-src`` copies the RTL and the testbench, applies the 1.1 patches and the
+eight-lane patches in ``top8/``, and sets ``NUM_LANES`` to 8. You run one test with
+``make top8-sim TEST=NAME SEED=N``, and all runs with the derivative's sign-off bench
+check. The eight-lane bench departs from the six-lane one in the points below, each
+written on ``NUM_LANES``, so the patched bench also passes at six lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Point
+     - Eight-lane bench
+   * - Source order
+     - A header goes first, unless a header transferred in the cycle before, which
+       the dispatcher would hold for a cycle. Otherwise the open packet with the
+       oldest header sends.
+   * - Source pace
+     - Each packet that takes a slot sends at most one beat in
+       ``(12 + NUM_LANES) / 4 + 1`` cycles, 6 at eight lanes. A packet dropped at
+       its header is not paced.
+   * - Window
+     - The window leaves out a round of credits, two chunks per lane, at each end,
+       and each measured run sends two chunks per lane more.
+   * - Bound
+     - Each measured run prints ``FIGURE NAME_pct`` and ``FIGURE NAME_bound_pct``
+       and fails below its bound, derived from the beats of the chunks in its
+       window (`Port bound at eight lanes`_).
+   * - Snapshot timing
+     - ``WORDS_OUT`` counts the words that transferred by cycle ``t - 3 - N / 2``
+       and ``CHUNKS_DONE`` the completions by ``t - 4 - N / 2``, where ``t`` is the
+       snapshot edge, because each return stage of the spine adds a cycle.
+   * - TIDs
+     - The tables run gives its two open chunks the last two TIDs.
+
+The pace follows from the lane's beat credits. A payload beat holds a beat buffer for
+``14 + 2c`` cycles in column ``c``, from the dispatcher's credit to its return, so the
+four buffers of the farthest column take one beat in ``(12 + NUM_LANES) / 4`` cycles,
+5 at eight lanes. A pace of 6 cycles brings a raw chunk in 198 cycles. A faster
+packet fills its lane's buffers and holds ``s_axis_tready`` low for every TID. The
+fill needs a window of its own because the first round of credits is spent before any
+chunk completes, and at eight lanes those 16 chunks take more beats than the port
+carries while the lanes decode their first chunk (496 for uniform 7-bit codes against
+about 256 cycles).
 
 
 Changes to the first architecture
