@@ -10,13 +10,17 @@ ci-unit:
 	python3 -m unittest discover -s tools -v
 	python3 scripts/test_check_floorplan.py
 
-# Testbench, its coverage, design description, locked limits and mutants at both levels, and the
-# locked limits, design description and testbench of the ECO's patched copy
+# Testbench, its coverage, design description, locked limits and mutants at both levels, the locked
+# limits, design description and testbench of the ECO's patched copy and of the eight-lane copy, and
+# the eight-lane copy's lane RTL against rtl/
 ci-bench:
 	signoff run signoff/wdec_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(THREADS)
 	signoff run signoff/wdec_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane -j $(THREADS)
 	$(MAKE) eco1-src
 	signoff run signoff/wdec_top_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1 -j $(THREADS)
+	$(MAKE) top8-src
+	signoff run signoff/wdec_top8.toml --only lock,design,bench --out build/signoff/ci_top8 -j $(THREADS)
+	$(MAKE) top8-lane-rtl
 
 # Constraints and taps of the placed lane, and constraints of the top's netlist. The top is
 # synthesized here with the lane as a bare black box, so that this check needs no routed lane.
