@@ -3,6 +3,7 @@
 
 import fnmatch
 import json
+import os
 import re
 import sys
 import tomllib
@@ -12,19 +13,32 @@ PIN_EDGE_CLEARANCE = 10.0
 CHANNEL_LIMIT = 12.0
 TOLERANCE = 0.001
 USAGE = "usage: check_floorplan.py FLOORPLAN.json SETTINGS.tcl LIMITS.toml"
+SOURCE_BESIDE = re.compile(r"^source\s+\[file\s+join\s+\[file\s+dirname\s+\[info\s+script\]\]\s+([^\s\[\]]+)\]$")
+SOURCE_PLAIN = re.compile(r"^source\s+([^\s\[\]{}\"$]+)$")
 
 
 class Settings(dict):
-    """The 'set NAME VALUE' commands of a Tcl settings file, as strings."""
+    """The 'set NAME VALUE' commands of a Tcl settings file, as strings, with the files it sources read in place."""
 
-    def __init__(self, path):
+    def __init__(self, path, _sourcing=()):
         super().__init__()
+        if os.path.abspath(path) in _sourcing:
+            raise ValueError(f"{path} sources itself")
         with open(path) as file:
             text = file.read().replace("\\\n", " ")
         for command in split_commands(text):
+            # read a sourced file where it stands, so that later settings replace its own
+            command = command.strip()
+            beside, plain = SOURCE_BESIDE.match(command), SOURCE_PLAIN.match(command)
+            if beside or plain:
+                sourced = os.path.join(os.path.dirname(path), beside.group(1)) if beside else plain.group(1)
+                if not os.path.isfile(sourced):
+                    raise ValueError(f"{path}: the sourced file {sourced} does not exist")
+                self.update(Settings(sourced, _sourcing + (os.path.abspath(path),)))
+                continue
             words = split_words(command)
             if len(words) != 3 or words[0] != "set":
-                raise ValueError(f"{path}: not a plain 'set NAME VALUE' command: {command.strip()[:60]}")
+                raise ValueError(f"{path}: not a plain 'set NAME VALUE' command: {command[:60]}")
             self[words[1]] = words[2]
 
     def number(self, name):

@@ -50,13 +50,19 @@ class OutlineTest(unittest.TestCase):
     def tearDown(self):
         self.temp.cleanup()
 
-    def check(self, components, *extra, die=(0, 0, 22000, 10000)):
+    def check(self, components, *extra, die=(0, 0, 22000, 10000), halo=("--halo", "1")):
         path = os.path.join(self.temp.name, "test.def")
         with open(path, "w") as handle:
             handle.write(design(components, die))
-        result = subprocess.run([sys.executable, SCRIPT, path, "--lef", self.lef, "--halo", "1", *extra],
+        result = subprocess.run([sys.executable, SCRIPT, path, "--lef", self.lef, *halo, *extra],
                                 capture_output=True, text=True)
         return result.returncode, result.stdout + result.stderr
+
+    def settings(self, name, text):
+        path = os.path.join(self.temp.name, name)
+        with open(path, "w") as handle:
+            handle.write(text)
+        return path
 
     def test_utilization(self):
         # Core 20 x 8 um less the RAM grown by its halo (6 x 4 um): 136 um2, with 34 um2 of cells and taps
@@ -86,6 +92,44 @@ class OutlineTest(unittest.TestCase):
         status, output = self.check(cells, "--aspect", "2.5", "--aspect-tolerance", "0.05")
         self.assertEqual(status, 1, output)
         self.assertIn("2.200:1 (planned 2.5:1 within 5%)", output)
+
+    def test_settings_source(self):
+        # The RAM's halo comes from the sourced settings unless the derived file sets its own after them
+        cells = [(f"c{index}", "CELL_A", 1000 + 1000 * (index % 20), 1000 + 1000 * (index // 20), "N")
+                 for index in range(34)]
+        cells += [("u_ram", "RAM", 10000, 5000, "N")]
+        self.settings("base.tcl", "# Base\nset macro_halo 1.0\nset spine_height 47.52\n")
+        derived = self.settings("derived.tcl", "# Derived\nsource [file join [file dirname [info script]] base.tcl]\n"
+                                               "set spine_height 56.16\n")
+        status, output = self.check(cells, "--aspect", "2.2", halo=("--settings", derived))
+        self.assertEqual(status, 0, output)
+        self.assertIn("utilization 25.0% (no limit)", output)
+        halo_free = self.settings("halo_free.tcl", "source [file join [file dirname [info script]] base.tcl]\n"
+                                                   "set macro_halo 0\n")
+        status, output = self.check(cells, "--aspect", "2.2", halo=("--settings", halo_free))
+        self.assertEqual(status, 0, output)
+        self.assertIn("utilization 22.4% (no limit)", output)
+
+    def test_settings_bad_source(self):
+        missing = self.settings("missing.tcl", "source [file join [file dirname [info script]] gone.tcl]\n")
+        status, output = self.check([("c1", "CELL_A", 1000, 1000, "N")], "--aspect", "2.2", halo=("--settings", missing))
+        self.assertEqual(status, 1, output)
+        self.assertIn("could not run", output)
+        self.assertIn("gone.tcl does not exist", output)
+        looped = self.settings("looped.tcl", "source [file join [file dirname [info script]] looped.tcl]\n")
+        status, output = self.check([("c1", "CELL_A", 1000, 1000, "N")], "--aspect", "2.2", halo=("--settings", looped))
+        self.assertEqual(status, 1, output)
+        self.assertIn("sources itself", output)
+        computed = self.settings("computed.tcl", "source [glob *.tcl]\nset macro_halo 1.0\n")
+        status, output = self.check([("c1", "CELL_A", 1000, 1000, "N")], "--aspect", "2.2", halo=("--settings", computed))
+        self.assertEqual(status, 1, output)
+        self.assertIn("not a plain 'set NAME VALUE' command: source [glob", output)
+
+    def test_derivative_settings(self):
+        sys.path.insert(0, os.path.join(ROOT, "scripts"))
+        from check_floorplan import Settings
+        derivative = Settings(os.path.join(ROOT, "flow", "wdec_top8.tcl"))
+        self.assertGreater(derivative.number("macro_halo"), 0)
 
     def test_unknown_master(self):
         status, output = self.check([("c1", "CELL_B", 1000, 1000, "N")], "--aspect", "2.2")
