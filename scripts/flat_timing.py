@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--max-skew", type=float, default=100.0, help="skew limit in ps")
     parser.add_argument("--ideal-clocks", action="store_true",
                         help="accept ideal clocks, as before the clock tree, and judge the slack alone")
+    parser.add_argument("--lanes", type=int, help="lane instances that every session must find")
     parser.add_argument("--watch", help="list of endpoints whose hold slack every report must give")
     parser.add_argument("--result", help="file for the one-line verdict")
     parser.add_argument("--log", action="append", default=[],
@@ -118,6 +119,15 @@ def main():
         if extra:
             raise ValueError(f"unexpected report of the {extra[0][0]} mode at the {extra[0][1]} corner")
         watched = read_watch_list(args.watch) if args.watch else []
+
+        # hold every session to the top's lane count
+        if args.lanes is not None:
+            for (mode, corner), found in sorted(runs.items()):
+                passed = found["lanes"] == str(args.lanes)
+                print(f"{'pass' if passed else 'FAIL'}  {mode} at {corner}: {found['lanes']} lanes "
+                      f"({args.lanes} expected)", flush=True)
+                if not passed:
+                    failures.append(f"{found['lanes']} lanes {mode} {corner}")
 
         # judge setup and hold of each mode at each corner
         parts = []

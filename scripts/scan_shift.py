@@ -161,6 +161,8 @@ def prepare(args):
     if "scan_in" not in top.ranges:
         raise NetlistError(f"{args.top} has no scan_in bus")
     inputs = top.bits("scan_in")
+    if args.chains is not None and len(inputs) != args.chains:
+        raise NetlistError(f"{args.top} has {len(inputs)} scan chains, {args.chains} expected")
     tracer = Tracer(modules)
 
     # trace every chain from its scan input
@@ -266,6 +268,7 @@ def main():
     parser.add_argument("folder", help="folder of the pattern and the simulation's output")
     parser.add_argument("--netlist", action="append", default=[], help="netlist file, the top's first (repeatable)")
     parser.add_argument("--top", help="top module")
+    parser.add_argument("--chains", type=int, help="width of the top's scan ports")
     parser.add_argument("--record", action="append", default=[],
                         help="MODULE=FILE: chain lengths recorded at stitching (repeatable)")
     parser.add_argument("--seed", type=int, default=1, help="seed of the pattern")

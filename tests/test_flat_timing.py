@@ -14,7 +14,7 @@ WATCHED = "u_merge.u_out.g_spare[1].data[422]$_DFF_P_/SI"
 
 
 def report(mode="func", corner="slow", hold=None, setup=None, clocks="propagated", latest=None, earliest=None,
-           pclk_skew=50.0, watch=None, scan_en_hold=146.1, drop=(), extra=(), end=True):
+           pclk_skew=50.0, watch=None, scan_en_hold=146.1, drop=(), extra=(), end=True, lanes=6):
     scale = 1.0 if corner == "slow" else 0.6
     hold = (20.0 if corner == "slow" else 4.0) if hold is None else hold
     setup = (12.5 if corner == "slow" else 150.0) if setup is None else setup
@@ -23,7 +23,7 @@ def report(mode="func", corner="slow", hold=None, setup=None, clocks="propagated
     lines = [
         f"mode {mode}",
         f"corner {corner}",
-        "lanes 6",
+        f"lanes {lanes}",
         f"clocks {clocks}",
         f"slack setup {setup} {min(setup, 0) * 3}",
         f"slack hold {hold} {min(hold, 0) * 3}",
@@ -88,6 +88,19 @@ class FlatTimingTest(unittest.TestCase):
         self.assertIn("pass  shift scan_en setup into pclk at slow: 4785.3 ps, scan_en to r7/SE", output)
         self.assertIn("shift slow scan_en setup 3586.4 hold 146.1", output)
         self.assertNotIn("func scan_en", output)
+
+    def test_lane_count(self):
+        status, output = self.judge(self.reports(lanes=8), "--lanes", "8")
+        self.assertEqual(status, 0, output)
+        self.assertIn("pass  shift at fast: 8 lanes (8 expected)", output)
+        self.assertIn("8 lanes, WNS/TNS ps", output)
+        status, output = self.judge(self.reports(lanes=6), "--lanes", "8")
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL  func at slow: 6 lanes (8 expected)", output)
+        status, output = self.judge(self.reports({("shift", "slow"): {"lanes": 7}}, lanes=8), "--lanes", "8")
+        self.assertEqual(status, 1, output)
+        self.assertIn("7/8 lanes", output)
+        self.assertIn("failing: 7 lanes shift slow", output)
 
     def test_hold_miss(self):
         status, output = self.judge(self.reports({("func", "fast"): {"hold": -2.5}}))

@@ -106,6 +106,13 @@ class ScanShiftTest(unittest.TestCase):
         self.assertEqual(status, 1, output)
         self.assertIn("block chain 0 holds 2 flip-flops", output)
 
+    def test_chain_count(self):
+        status, output = self.prepare("--chains", "3")
+        self.assertEqual(status, 0, output)
+        status, output = self.prepare("--chains", "45")
+        self.assertEqual(status, 1, output)
+        self.assertIn("could not run: top has 3 scan chains, 45 expected", output)
+
     def test_fork(self):
         self.write("block.v", BLOCK)
         forked = BLOCK.replace(".SI(n2)", ".SI(n1)")
