@@ -11,15 +11,23 @@ PLATFORM_LEFS := $(shell echo 'source flow/platform.tcl; puts "$$cell_lefs $$sra
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 SRAM_MODEL := tb/models/fakeram7_128x64.sv
 
-# The top's folder that the checks read: the released top, or an ECO's (CHECK_TOP on the command line)
+# The top that the checks read: the released top by default, or an ECO's or the eight-lane derivative's
+# folder through CHECK_TOP, with its module, the short name in the checks' names, its settings and the
+# folder of its harnesses. A lane or chain count, where given, is held in the flat timing and scan checks.
 CHECK_TOP ?= $(TOP)
+CHECK_TOP_MODULE ?= wdec_top
+CHECK_TOP_NAME ?= top
+CHECK_TOP_SETTINGS ?= flow/$(CHECK_TOP_MODULE).tcl
+CHECK_TB ?= tb
+CHECK_LANES ?=
+CHECK_SCAN_CHAINS ?=
 
 # A level's layout file in its folder: the final one once the level is routed, the placed one before
 latest_layout = $(firstword $(wildcard $(2)/final/$(1).$(3)) $(2)/6_place.$(3))
 CHECK_LANE_NETLIST = $(call latest_layout,wdec_lane,$(LANE),v)
-CHECK_TOP_NETLIST = $(call latest_layout,wdec_top,$(CHECK_TOP),v)
+CHECK_TOP_NETLIST = $(call latest_layout,$(CHECK_TOP_MODULE),$(CHECK_TOP),v)
 CHECK_LANE_DEF = $(call latest_layout,wdec_lane,$(LANE),def)
-CHECK_TOP_DEF = $(call latest_layout,wdec_top,$(CHECK_TOP),def)
+CHECK_TOP_DEF = $(call latest_layout,$(CHECK_TOP_MODULE),$(CHECK_TOP),def)
 
 # Limits
 LANE_UTILIZATION_PCT := 48
@@ -35,8 +43,9 @@ TOP_IR_PCT := 2.0
 TOTAL_IR_PCT := 3.0
 
 # Checks in the order of the summary
-CELL_CHECKS := cells-lane-synth cells-lane-place cells-lane-final cells-top-synth cells-top-place cells-top-final
-CHECK_NAMES := scan-lane scan-top reset-x flat-timing outline-lane outline-top $(CELL_CHECKS) ir-split sdc-views
+CELL_CHECKS := cells-lane-synth cells-lane-place cells-lane-final $(addprefix cells-$(CHECK_TOP_NAME)-,synth place final)
+CHECK_NAMES := scan-lane scan-$(CHECK_TOP_NAME) reset-x flat-timing outline-lane outline-$(CHECK_TOP_NAME) $(CELL_CHECKS) \
+    ir-split sdc-views
 
 .PHONY: checks check-scan check-outline check-cells check-flat-timing-smoke $(addprefix check-,$(CHECK_NAMES))
 
@@ -45,34 +54,36 @@ checks:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1 -k $(addprefix check-,$(CHECK_NAMES)) || true
 	python3 scripts/check_summary.py $(RESULTS) $(CHECK_NAMES) --output $(CHECKS)/summary.txt
 
-check-scan: check-scan-lane check-scan-top
-check-outline: check-outline-lane check-outline-top
+check-scan: check-scan-lane check-scan-$(CHECK_TOP_NAME)
+check-outline: check-outline-lane check-outline-$(CHECK_TOP_NAME)
 check-cells: $(addprefix check-,$(CELL_CHECKS))
 
 # Cell models of all three Vt flavours
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $@
 
-# Scan shift through every chain of a level: level, short name, netlists, chain records
+# Scan shift through every chain of a level: level, short name, netlists, chain records, harness,
+# its folder, options
 define scan_check
 check-scan-$(2): $(CELL_MODELS)
 	rm -rf $(CHECKS)/scan_$(2) $(RESULTS)/scan-$(2).txt && mkdir -p $(RESULTS)
 	python3 scripts/scan_shift.py prepare $(CHECKS)/scan_$(2) --top $(1) $$(addprefix --netlist ,$(3)) \
-	    $$(addprefix --record ,$(4)) --name scan-$(2) --result $(RESULTS)/scan-$(2).txt
-	$$(call scan_sim,$(1)_scan_tb,$(CHECKS)/scan_$(2),tb/scan/$(1)_scan_tb.sv $(3) $(CELL_MODELS) \
+	    $$(addprefix --record ,$(4)) $(7) --name scan-$(2) --result $(RESULTS)/scan-$(2).txt
+	$$(call scan_sim,$(5),$(CHECKS)/scan_$(2),$(6)/scan/$(5).sv $(3) $(CELL_MODELS) \
 	    $(SRAM_MODEL)) || true
 	python3 scripts/scan_shift.py check $(CHECKS)/scan_$(2) --name scan-$(2) --result $(RESULTS)/scan-$(2).txt \
 	    --log $(CHECKS)/scan_$(2)/sim.log
 endef
 LANE_CHAINS := wdec_lane=$(LANE)/scan_chains.txt
-TOP_CHAINS := wdec_top=$(CHECK_TOP)/scan_chains.txt
-$(eval $(call scan_check,wdec_lane,lane,$$(CHECK_LANE_NETLIST),$(LANE_CHAINS)))
-$(eval $(call scan_check,wdec_top,top,$$(CHECK_TOP_NETLIST) $$(CHECK_LANE_NETLIST),$(TOP_CHAINS) $(LANE_CHAINS)))
+TOP_CHAINS := $(CHECK_TOP_MODULE)=$(CHECK_TOP)/scan_chains.txt
+$(eval $(call scan_check,wdec_lane,lane,$$(CHECK_LANE_NETLIST),$(LANE_CHAINS),wdec_lane_scan_tb,tb,))
+$(eval $(call scan_check,$(CHECK_TOP_MODULE),$(CHECK_TOP_NAME),$$(CHECK_TOP_NETLIST) $$(CHECK_LANE_NETLIST), \
+    $(TOP_CHAINS) $(LANE_CHAINS),wdec_top_scan_tb,$(CHECK_TB),$(if $(CHECK_SCAN_CHAINS),--chains $(CHECK_SCAN_CHAINS))))
 
 # Control outputs after reset, top with the lanes
 check-reset-x: $(CELL_MODELS)
 	rm -rf $(CHECKS)/reset_x $(RESULTS)/reset-x.txt && mkdir -p $(CHECKS)/reset_x $(RESULTS)
-	$(call netlist_sim,wdec_top_reset_tb,tb/xcheck/wdec_top_reset_tb.sv $(CHECK_TOP_NETLIST) \
+	$(call netlist_sim,wdec_top_reset_tb,$(CHECK_TB)/xcheck/wdec_top_reset_tb.sv $(CHECK_TOP_NETLIST) \
 	    $(CHECK_LANE_NETLIST) $(CELL_MODELS) $(SRAM_MODEL),report=$(CHECKS)/reset_x/outputs.txt, \
 	    $(CHECKS)/reset_x/sim.log) || true
 	python3 scripts/reset_x.py $(CHECKS)/reset_x/outputs.txt --result $(RESULTS)/reset-x.txt \
@@ -82,18 +93,18 @@ check-reset-x: $(CELL_MODELS)
 # Every mode and corner gets a session of its own, as in sign-off: the constraints place the port
 # budgets at the mean clock arrival, which mixes corners where several are loaded.
 FLAT_LANE_NETLIST ?= $(LANE)/final/wdec_lane.v
-FLAT_TOP_NETLIST ?= $(CHECK_TOP)/final/wdec_top.v
+FLAT_TOP_NETLIST ?= $(CHECK_TOP)/final/$(CHECK_TOP_MODULE).v
 FLAT_LANE_SPEF_SLOW ?= $(LANE)/final/wdec_lane_SS.spef
 FLAT_LANE_SPEF_FAST ?= $(LANE)/final/wdec_lane_FF.spef
-FLAT_TOP_SPEF_SLOW ?= $(CHECK_TOP)/final/wdec_top_SS.spef
-FLAT_TOP_SPEF_FAST ?= $(CHECK_TOP)/final/wdec_top_FF.spef
+FLAT_TOP_SPEF_SLOW ?= $(CHECK_TOP)/final/$(CHECK_TOP_MODULE)_SS.spef
+FLAT_TOP_SPEF_FAST ?= $(CHECK_TOP)/final/$(CHECK_TOP_MODULE)_FF.spef
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_WATCH ?=
 
 # Settings of one session: folder, mode, corner
-flat_env = FLOW_DIR=$(CURDIR)/flow TOP_MODULE=wdec_top LANE_MODULE=wdec_lane MODE=$(2) CORNER=$(3) \
-    SDC_FILE=$(CURDIR)/constraints/wdec_top_$(2).sdc REPORT=$(1)/report.txt WATCH_PINS=$(FLAT_WATCH)
+flat_env = FLOW_DIR=$(CURDIR)/flow TOP_MODULE=$(CHECK_TOP_MODULE) LANE_MODULE=wdec_lane MODE=$(2) CORNER=$(3) \
+    SDC_FILE=$(CURDIR)/constraints/$(CHECK_TOP_MODULE)_$(2).sdc REPORT=$(1)/report.txt WATCH_PINS=$(FLAT_WATCH)
 flat_upper = $(if $(filter slow,$(1)),SLOW,FAST)
 
 # One session on the final layouts: folder, mode, corner
@@ -111,7 +122,8 @@ check-flat-timing:
 	    $(call flat_session,$(CHECKS)/flat_timing/$(mode)_$(corner),$(mode),$(corner))))
 	python3 scripts/flat_timing.py $(addsuffix /report.txt,$(call flat_folders,$(CHECKS)/flat_timing)) \
 	    --modes $(FLAT_MODES) --max-insertion $(INSERTION_PS) --max-skew $(SKEW_PS) \
-	    $(if $(FLAT_WATCH),--watch $(FLAT_WATCH)) --result $(RESULTS)/flat-timing.txt \
+	    $(if $(FLAT_WATCH),--watch $(FLAT_WATCH)) $(if $(CHECK_LANES),--lanes $(CHECK_LANES)) \
+	    --result $(RESULTS)/flat-timing.txt \
 	    $(addprefix --log ,$(addsuffix /session.log,$(call flat_folders,$(CHECKS)/flat_timing)))
 
 # The functional session on the placed levels, with ideal clocks and wires estimated from the
@@ -120,16 +132,17 @@ check-flat-timing-smoke:
 	rm -rf $(CHECKS)/flat_smoke && mkdir -p $(CHECKS)/flat_smoke
 	$(call layout_session,scripts/estimate_spef.tcl,FLOW_DIR=$(CURDIR)/flow ODB_FILE=$(LANE)/6_place.odb \
 	    BLOCK_LIBS= SPEF_FILE=$(CHECKS)/flat_smoke/wdec_lane.spef,$(CHECKS)/flat_smoke/lane_spef.log)
-	$(call layout_session,scripts/estimate_spef.tcl,FLOW_DIR=$(CURDIR)/flow ODB_FILE=$(TOP)/6_place.odb \
-	    BLOCK_LIBS=$(LANE)/views/wdec_lane_SS.lib SPEF_FILE=$(CHECKS)/flat_smoke/wdec_top.spef, \
+	$(call layout_session,scripts/estimate_spef.tcl,FLOW_DIR=$(CURDIR)/flow ODB_FILE=$(CHECK_TOP)/6_place.odb \
+	    BLOCK_LIBS=$(LANE)/views/wdec_lane_SS.lib SPEF_FILE=$(CHECKS)/flat_smoke/$(CHECK_TOP_MODULE).spef, \
 	    $(CHECKS)/flat_smoke/top_spef.log)
 	$(foreach corner,$(FLAT_CORNERS),mkdir -p $(CHECKS)/flat_smoke/func_$(corner) && \
 	    $(call layout_session,scripts/flat_timing.tcl,$(call flat_env,$(CHECKS)/flat_smoke/func_$(corner),func,$(corner)) \
-	    IDEAL_CLOCKS=1 TOP_NETLIST=$(TOP)/6_place.v LANE_NETLIST=$(LANE)/6_place.v \
-	    TOP_SPEF=$(CHECKS)/flat_smoke/wdec_top.spef LANE_SPEF=$(CHECKS)/flat_smoke/wdec_lane.spef, \
+	    IDEAL_CLOCKS=1 TOP_NETLIST=$(CHECK_TOP)/6_place.v LANE_NETLIST=$(LANE)/6_place.v \
+	    TOP_SPEF=$(CHECKS)/flat_smoke/$(CHECK_TOP_MODULE).spef LANE_SPEF=$(CHECKS)/flat_smoke/wdec_lane.spef, \
 	    $(CHECKS)/flat_smoke/func_$(corner)/session.log) || true;)
 	python3 scripts/flat_timing.py $(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_smoke/func_$(corner)/report.txt) \
-	    --modes func --ideal-clocks --name flat-timing-smoke --result $(CHECKS)/flat_smoke/result.txt \
+	    --modes func --ideal-clocks $(if $(CHECK_LANES),--lanes $(CHECK_LANES)) --name flat-timing-smoke \
+	    --result $(CHECKS)/flat_smoke/result.txt \
 	    $(foreach corner,$(FLAT_CORNERS),--log $(CHECKS)/flat_smoke/func_$(corner)/session.log)
 
 # Utilization, channels and outline from the latest layout of each level
@@ -139,12 +152,12 @@ check-outline-lane:
 	    --settings flow/wdec_lane.tcl --max-utilization $(LANE_UTILIZATION_PCT) --aspect $(LANE_ASPECT) \
 	    --aspect-tolerance $(LANE_ASPECT_TOLERANCE) --name outline-lane --result $(RESULTS)/outline-lane.txt
 
-check-outline-top:
-	rm -f $(RESULTS)/outline-top.txt && mkdir -p $(RESULTS)
+check-outline-$(CHECK_TOP_NAME):
+	rm -f $(RESULTS)/outline-$(CHECK_TOP_NAME).txt && mkdir -p $(RESULTS)
 	python3 scripts/outline_check.py $(CHECK_TOP_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
-	    --lef $(LANE)/views/wdec_lane.lef --settings flow/wdec_top.tcl --max-channel $(TOP_CHANNEL_UM) \
-	    --aspect $(TOP_ASPECT) --aspect-tolerance $(TOP_ASPECT_TOLERANCE) --name outline-top \
-	    --result $(RESULTS)/outline-top.txt
+	    --lef $(LANE)/views/wdec_lane.lef --settings $(CHECK_TOP_SETTINGS) --max-channel $(TOP_CHANNEL_UM) \
+	    --aspect $(TOP_ASPECT) --aspect-tolerance $(TOP_ASPECT_TOLERANCE) --name outline-$(CHECK_TOP_NAME) \
+	    --result $(RESULTS)/outline-$(CHECK_TOP_NAME).txt
 
 # Banned cells, SLVT share and hold-fix area of every netlist of the flow: level, short name, stage,
 # netlist, options
@@ -157,13 +170,13 @@ endef
 $(eval $(call cell_check,wdec_lane,lane,synth,$(LANE)/synth/wdec_lane.v,))
 $(eval $(call cell_check,wdec_lane,lane,place,$(LANE)/6_place.v,))
 $(eval $(call cell_check,wdec_lane,lane,final,$(LANE)/final/wdec_lane.v,))
-$(eval $(call cell_check,wdec_top,top,synth,$(CHECK_TOP)/synth/wdec_top.v,--blackbox wdec_lane))
-$(eval $(call cell_check,wdec_top,top,place,$(CHECK_TOP)/6_place.v,--blackbox wdec_lane))
-$(eval $(call cell_check,wdec_top,top,final,$(CHECK_TOP)/final/wdec_top.v,--blackbox wdec_lane))
+$(eval $(call cell_check,$(CHECK_TOP_MODULE),$(CHECK_TOP_NAME),synth,$(CHECK_TOP)/synth/$(CHECK_TOP_MODULE).v,--blackbox wdec_lane))
+$(eval $(call cell_check,$(CHECK_TOP_MODULE),$(CHECK_TOP_NAME),place,$(CHECK_TOP)/6_place.v,--blackbox wdec_lane))
+$(eval $(call cell_check,$(CHECK_TOP_MODULE),$(CHECK_TOP_NAME),final,$(CHECK_TOP)/final/$(CHECK_TOP_MODULE).v,--blackbox wdec_lane))
 
 # Static IR drop of each level from its sign-off report, and their sum on each rail
 SIGNOFF_LANE_REPORT ?= $(BUILD)/signoff/wdec_lane/report.json
-SIGNOFF_TOP_REPORT ?= $(BUILD)/signoff/wdec_top/report.json
+SIGNOFF_TOP_REPORT ?= $(BUILD)/signoff/$(CHECK_TOP_MODULE)/report.json
 
 check-ir-split:
 	rm -f $(RESULTS)/ir-split.txt && mkdir -p $(RESULTS)
@@ -181,7 +194,7 @@ SDC_VIEW_PORTS_wdec_top := s_axis_tdata[*]
 
 # Views folder and block Liberty of a level
 sdc_view_dir = $(if $(filter wdec_lane,$(1)),$(LANE_VIEWS_DIR),$(TOP_VIEWS_DIR))
-sdc_view_blocks = $(if $(filter wdec_top,$(1)),$(LANE_VIEWS_DIR)/wdec_lane_SS.lib)
+sdc_view_blocks = $(if $(filter wdec_lane,$(1)),,$(LANE_VIEWS_DIR)/wdec_lane_SS.lib)
 
 # One session: folder, level, mode, views folder, block Liberty
 define sdc_view_session
@@ -199,8 +212,21 @@ endef
 
 check-sdc-views:
 	rm -rf $(CHECKS)/sdc_views $(RESULTS)/sdc-views.txt && mkdir -p $(RESULTS)
-	$(foreach level,wdec_lane wdec_top,$(foreach mode,$(SDC_VIEW_MODES),$(call sdc_view_session, \
+	$(foreach level,wdec_lane $(CHECK_TOP_MODULE),$(foreach mode,$(SDC_VIEW_MODES),$(call sdc_view_session, \
 	    $(CHECKS)/sdc_views/$(level)_$(mode),$(level),$(mode),$(call sdc_view_dir,$(level)),$(call sdc_view_blocks,$(level)))))
-	python3 scripts/sdc_view.py $(foreach level,wdec_lane wdec_top,$(foreach mode,$(SDC_VIEW_MODES), \
+	python3 scripts/sdc_view.py $(foreach level,wdec_lane $(CHECK_TOP_MODULE),$(foreach mode,$(SDC_VIEW_MODES), \
 	    --view $(call sdc_view_dir,$(level))/$(level)_$(mode).sdc $(CHECKS)/sdc_views/$(level)_$(mode))) \
 	    $(addprefix --allow ,$(SDC_VIEW_ALLOW)) --name sdc-views --result $(RESULTS)/sdc-views.txt
+
+# The project's checks on the eight-lane derivative, in a folder of their own. Its lane is the released
+# one, so the lane's own checks are left to make checks. The harnesses come from the derivative's copy
+# of the testbench (make top8-src), which instantiates wdec_top8. Its 45 scan chains are the eight
+# lanes' five each and the top's own five.
+TOP8_CHECK_NAMES := scan-top8 reset-x flat-timing outline-top8 cells-top8-synth cells-top8-place cells-top8-final \
+    ir-split sdc-views
+
+.PHONY: checks-top8
+checks-top8:
+	$(MAKE) --no-print-directory checks CHECK_TOP=$(TOP8) CHECK_TOP_MODULE=wdec_top8 CHECK_TOP_NAME=top8 \
+	    CHECK_TB=$(TOP8)/src/tb CHECK_LANES=8 CHECK_SCAN_CHAINS=45 CHECKS=$(BUILD)/checks_top8 \
+	    CHECK_NAMES="$(TOP8_CHECK_NAMES)"
