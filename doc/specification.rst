@@ -467,6 +467,34 @@ M7.
      - ``scan_en``, ``scan_in``, ``scan_out``
      - south
 
+Eight-lane top
+~~~~~~~~~~~~~~
+
+The eight-lane derivative ``wdec_top8`` has the same rows about a spine, with four
+columns. Four lanes and three channels take 4 x 155.52 + 3 x 11.88 = 657.7 um, and
+with 8.64 um for the pin stages and 2.16 um core margins at each end the die is
+680.83 um wide after rounding. The spine is 56.16 um high, so the die is 267.84 um high,
+2.54:1 and 182,354 um², under the goal of 185,000 um². A 2.5:1 outline would be
+272.16 um high after rounding and 185,295 um². The extra 8.64 um of spine over the
+six-lane top gives the spine's cells room, since the spine no longer runs past the
+lanes. The rows are moved 0.43 um east of centre, so that each lane's centre line
+meets the M7 grid as in the six-lane top, which leaves 9.9 um west and 8.9 um east of
+the lanes.
+
+The APB logic is held in a region at the centre of the spine's south half, under the
+APB pins, and the output stage stands at the east end. The placer keeps every cell
+that is not a member out of a region, clock and hold buffers too, so a region must be
+small and must not lie across the spine's buses. No region could hold the dispatcher
+at the west end: with the input skid buffer it missed setup at the clock tree, and
+alone it overflowed the global route where the stream crossed it. The dispatcher is
+therefore placed by timing, in the second column's stretch of the spine, and the
+stream runs along the spine to it. The record ``runs/top8-route-1.rst`` gives the
+attempts.
+
+The derivative has its own bump map, on the same 50 um pitch, 14 columns by 5 rows
+across its die, with the first pad centred at (15.2, 33.92) um. There every VDD pad
+covers two M9 straps. The grid is the six-lane top's.
+
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -689,8 +717,10 @@ Six lanes are nearer, so ``NUM_LANES`` is 6. The placed counts agree, at about
 26,000 cells first estimated, mostly because the approved flops have only an
 inverted output, so each register bit costs a flop and an inverter, and the lane
 holds about 7,900 register bits. Placement of the eight-lane top added about 13,600
-buffers on the spine's wide buses and reached 37,487 cells, over the top's limit of
-28,000, so the six-lane top must be watched against that limit.
+buffers on the spine's wide buses and reached 37,487 cells. The top's limit of 28,000
+cells applies to the synthesized netlist, which the size check of the sign-off
+counts, so both tops meet it (20,471 and 23,959 own cells), while their placed and
+final netlists hold more.
 
 ``NUM_LANES`` must stay even, because the lanes stand in two equal rows. It is set
 in the package ``wdec_pkg`` (``rtl/wdec_pkg.sv``), which both the top and the
