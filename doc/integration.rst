@@ -574,3 +574,86 @@ count the layouts repeat exactly, so a rebuild at ``THREADS=6`` gives the same D
 files as the runs above. ``make signoff`` runs
 the same steps without ``--release``. Only SIGNOFF PASS from the sign-off command counts
 as signed off.
+
+
+Eight-lane top
+--------------
+
+From release 1.2 the block is also delivered as ``wdec_top8``, which holds eight copies
+of the same lane and 40 SRAM macros and writes 32 weights a cycle. It is built from a
+copy of the RTL with the reset fix of release 1.1 and ``NUM_LANES`` set to 8, so its
+ports, registers and stream format are those of ``wdec_top``, except that ``scan_in``
+and ``scan_out`` are 8 x 5 + 5 = 45 bits wide. You instantiate it as ``wdec_top8``
+with the same connections as above and ``test_scan_in[44:0]`` and
+``test_scan_out[44:0]``. The source starts with 16 chunk credits. ``make views``
+builds its views in ``build/wdec_top8/views/`` under the file names of the table in
+`Views`_, with ``wdec_top8`` as the level, so both tops' views can stand in one library.
+The figures below come from the layout top8-route-1 and its sign-off run top8-full-2.
+
+The die is 680.832 x 267.84 um (182,354 um², 2.54:1). The lanes stand in four columns
+with the same orientations as in the six-lane top, the upper row at y = 162.0 um and the
+lower row at y = 2.16 um, and the columns at x = 12.096, 179.568, 346.896 and 514.368
+um. Lane ``k`` stands in column ``k/2``, in the upper row when ``k`` is even. The spine
+runs from y = 105.84 to 162.0 um (56.16 um), and the channels are 11.81 and 11.95 um
+wide. There are no spine ends beyond the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 22 32
+
+   * - Ports
+     - Edge
+     - Layers
+     - Span (um)
+     - Notes
+   * - ``s_axis_*``
+     - west
+     - M4, M6
+     - y 109.97 to 146.60
+     -
+   * - ``wb_*``
+     - east
+     - M4, M6
+     - y 117.78 to 153.80
+     - ``wb_valid`` and ``wb_ready`` on M6 near y = 133.3
+   * - ``clk``, ``rst_n``
+     - south
+     - M7
+     - x 9.872 and 5.520
+     - at the south-west corner
+   * - ``pclk``, ``presetn``
+     - south
+     - M7
+     - x 228.24 and 205.07
+     -
+   * - ``apb_*``, ``irq``
+     - south
+     - M7
+     - x 171.28 to 336.02
+     - ``irq`` x 205.58
+   * - ``scan_en``
+     - south
+     - M7
+     - x 150.42
+     -
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M7
+     - x 15.12 to 648.72
+     - each bit near the chain it feeds
+
+The supply pins VDD and VSS are M9 straps (81 and 82 shapes). The port budgets, the
+constraints of both modes and the clock scheme are those of the six-lane top. The
+flat ``clk`` insertion is 565.7 ps and the skew 75.7 ps at the slow corner (run
+top8-checks-2).
+
+The IR figures assume the derivative's own bump map: 14 columns by 5 rows on the
+50 um pitch, with the first pad centred at (15.2, 33.92) um and VDD and VSS alternating
+as in the six-lane map, so that every VDD pad lies over two VDD straps. Power at the
+workload is 335.9 mW for the whole block, 304.6 mW of it in the eight lanes. The
+static IR drop of the top is 1.85% on VDD and 1.85% on VSS against its 2.0%, and with
+the lane's 0.69% the worst rail is below the 3% of the two together.
+
+``make signoff`` builds and signs off the eight-lane top after the six-lane tops, and
+``make checks-top8`` runs the project's checks on it. Its sign-off needs about 30 GB
+of memory (top8-full-2), so it runs alone.
