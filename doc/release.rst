@@ -2,6 +2,70 @@
 WDEC release notes
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the eight-lane top ``wdec_top8``, with 40 SRAM macros and 32 weights a cycle,
+beside the six-lane top and its ECO, which stay as released. It is not yet released: its release
+run, ``make signoff`` with ``--release`` on all four configurations from a clean clone, has not
+been made, and no tag is set.
+
+What 1.2 adds
+~~~~~~~~~~~~~
+
+* The eight-lane top is built from a copy of ``rtl/`` and ``tb/`` with the 1.1 patches and
+  ``top8/test.patch``, with ``NUM_LANES`` set to 8 and the top renamed (``make top8-src``). The
+  lane's RTL does not follow ``NUM_LANES`` (``make top8-lane-rtl``), and the released lane's
+  layout and views are its macro. Being synthesized whole, the 1.1 fix's registers join the scan
+  chains, so RF-6 does not apply to it.
+* Its floorplan has four columns of lanes about a 56.16 um spine, on a die of 680.83 x 267.84 um
+  (2.54:1, 182,354 um2), with the APB logic held at the spine's centre and its own bump map of 14
+  columns (*WDEC specification*, section Eight-lane top; *WDEC design review*, rows DR-13 to
+  DR-15 and ER-1 to ER-12).
+* The eight-lane bench holds each port-bound run to a bound derived from its chunks' beats
+  (*WDEC specification*, section Port bound at eight lanes). Raw chunks are bounded at 96.97%.
+* ``make signoff`` builds and signs off all four configurations, the tops one after another,
+  and runs the project's checks on each top (``make checks-top8`` for the eight-lane top). CI
+  also runs the eight-lane top's lock, design and bench checks.
+* Each ECO route round now passes only on its expected end, the held nets alone left bare, and
+  fails on a crash, a deadline or another unrouted net (``runs/eco1-3.rst``). The ECO's layout is
+  unchanged.
+
+Figures
+~~~~~~~
+
+The eight-lane top's figures come from its layout top8-route-1, the sign-off run top8-full-2
+and the project's checks top8-checks-2 (``runs/top8-signoff-1.rst``). The six-lane figures are
+release-4's.
+
+==============================================  ==================  ==================
+Figure                                          1.1 top (ECO 1)     1.2 eight-lane top
+==============================================  ==================  ==================
+Lanes, SRAM macros, weights a cycle             6, 30, 24           8, 40, 32
+Setup / hold, sign-off                          +31.6 / +3.4 ps     +51.6 / +4.6 ps
+Flat ``clk`` insertion / skew                   493.3 / 83.0 ps     565.7 / 75.7 ps
+Static IR drop, top                             1.87%               1.85%
+Power at the workload (E)                       246.1 mW            335.9 mW
+Die                                             654.91 x 261.36 um  680.83 x 267.84 um
+Throughput, workload                            101.5%              101.39%
+==============================================  ==================  ==================
+
+Open in 1.2
+~~~~~~~~~~~
+
+* The release run has not been made, and the eight-lane top's sign-off still lacks its row in
+  ``runs/signoff.csv``.
+* The dispatcher is not at the spine's west end, as the plan puts it. The three kinds of region
+  that held it there failed at the clock tree or at the global route, and it is placed by timing
+  in the second column's stretch (ER-5).
+* The eight-lane bench's throughput window leaves out two chunks per lane at each end, where the
+  six-lane bench leaves out one. With one, the raw run and the uniform 7-bit run fall below their
+  bounds (94.12% and 97.34%).
+* Hold at the fast corner is met by 4.6 ps in sign-off, and the flat functional setup by 4.6 ps
+  on a scan output's functional budget.
+* The items of 1.1 and 1.0 below hold for the six-lane tops. For the eight-lane top they hold as
+  well, except RF-6.
+
 Release 1.1
 -----------
 
