@@ -152,8 +152,9 @@ own figures. New in 1.1:
 * Metastability itself is not simulated. The handshake assertions model the window in which a
   sampling flop could take the data, at the specified clock ratio only.
 * Each route round of the ECO ends with the layout tool's own end-of-run checks failing,
-  because the held nets are written without wires. Only the last round's violation count
-  decides (``runs/eco1-2.rst``).
+  because the held nets are written without wires. In 1.1 any failure of a round was taken as
+  that one, so a crash or a deadline would have passed. From 1.2 a round passes only on that
+  end, the held nets alone left bare, and the ECO's layout is unchanged (``runs/eco1-3.rst``).
 
 Release 1.0
 -----------
