@@ -45,5 +45,11 @@ The machine's memory in use, sampled every 30 s, peaked at 21.9 GB during top8-f
 29.2 GB during top8-full-1, which overlapped other work. The run took 48 minutes at 7 cores, 45 of
 them in the DRC.
 
+The six-lane layouts were rebuilt with the derivative's flow changes in place, by ``make lane-gds
+top-gds eco1-gds THREADS=6`` at commit a9e44ad (the released top from its floorplan on, the ECO
+from its edit on). The DEF and GDS of the lane, the released top and the ECO's top have the
+sha256 of release-4 (``c305c8fc…``, ``c0aa994c…`` and ``d2b39d34…`` for the DEF files, and
+``ecf164d7…``, ``9ebd783a…`` and ``15bd7a44…`` for the GDS files).
+
 Open after this run: the record row and a whole run that passes it, and the release run of
 ``make signoff`` from a clean clone with all four configurations.
