@@ -46,6 +46,37 @@ wdec_top,setup_slack_ns,0.032526
 wdec_top,synth_cells,20083
 wdec_top,timed_endpoints,37344
 wdec_top,wire_length_um,874558
+wdec_top8,bench_cycles,5410
+wdec_top8,bench_escapes_per_chunk,80
+wdec_top8,bench_escapes_throughput_bound_pct,99.5
+wdec_top8,bench_escapes_throughput_pct,130.56
+wdec_top8,bench_raw_throughput_bound_pct,96.97
+wdec_top8,bench_raw_throughput_pct,97.71
+wdec_top8,bench_sizes_throughput_bound_pct,99.5
+wdec_top8,bench_sizes_throughput_pct,99.81
+wdec_top8,bench_steady_end_ns,4049
+wdec_top8,bench_steady_start_ns,1717
+wdec_top8,bench_throughput_bound_pct,99.5
+wdec_top8,bench_throughput_pct,101.39
+wdec_top8,bench_uniform3_throughput_bound_pct,99.5
+wdec_top8,bench_uniform3_throughput_pct,100
+wdec_top8,bench_uniform5_throughput_bound_pct,99.5
+wdec_top8,bench_uniform5_throughput_pct,100
+wdec_top8,bench_uniform7_throughput_bound_pct,99.5
+wdec_top8,bench_uniform7_throughput_pct,100
+wdec_top8,cell_area_um2,7581.22
+wdec_top8,core_area_um2,178274
+wdec_top8,die_area_um2,182354
+wdec_top8,excepted_endpoints,2596
+wdec_top8,exceptions,14
+wdec_top8,hold_slack_ns,0.004571
+wdec_top8,max_delays_ns,0.909
+wdec_top8,period_ns,0.909
+wdec_top8,power_mw,335.899
+wdec_top8,setup_slack_ns,0.05163
+wdec_top8,synth_cells,23959
+wdec_top8,timed_endpoints,44708
+wdec_top8,wire_length_um,1.24431e+06
 wdec_top_eco1,bench_cycles,4860
 wdec_top_eco1,bench_escapes_per_chunk,80
 wdec_top_eco1,bench_escapes_throughput_pct,130.39
