@@ -14,7 +14,14 @@ Every check passed but the record check, which needs the derivative's row in
             error run: runs/signoff.csv has no row for wdec_top8: run once with --record, and commit it
     SIGNOFF FAIL wdec_top8 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
-An earlier whole run, top8-full-1 on the same layout, used the bench before its eight-lane patch
+The next whole run, top8-full-3 (``--record``, 17:07 to 17:56, out folder
+``build/signoff/wdec_top8_record``), wrote the derivative's 31 figures to ``runs/signoff.csv``
+and passed::
+
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wdec_top8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal top8-full-2's. An earlier whole run, top8-full-1 on the same layout, used the bench before its eight-lane patch
 and was stopped after its layout checks had passed.
 
 ==============================================  ==============================  =================
@@ -51,5 +58,5 @@ from its edit on). The DEF and GDS of the lane, the released top and the ECO's t
 sha256 of release-4 (``c305c8fc…``, ``c0aa994c…`` and ``d2b39d34…`` for the DEF files, and
 ``ecf164d7…``, ``9ebd783a…`` and ``15bd7a44…`` for the GDS files).
 
-Open after this run: the record row and a whole run that passes it, and the release run of
+Open after these runs: a whole run that compares the record row, and the release run of
 ``make signoff`` from a clean clone with all four configurations.
