@@ -568,8 +568,10 @@ Link ``build/`` to an empty folder outside the checkout, then run:
    signoff run signoff/wdec_lane.toml --release -j 4 --out build/signoff/wdec_lane
    signoff run signoff/wdec_top.toml --release -j 8 --out build/signoff/wdec_top
    make checks                         # the project's own checks
+   signoff run signoff/wdec_top8.toml --release -j 7 --out build/signoff/wdec_top8
+   make checks-top8                    # the same checks on the eight-lane top
 
-``make views`` builds the lane first and the top on the lane's views. At a fixed thread
+``make views`` builds the lane first and the tops on the lane's views. At a fixed thread
 count the layouts repeat exactly, so a rebuild at ``THREADS=6`` gives the same DEF and GDS
 files as the runs above. ``make signoff`` runs
 the same steps without ``--release``. Only SIGNOFF PASS from the sign-off command counts
