@@ -53,8 +53,8 @@ Throughput, workload                            101.5%              101.39%
 Open in 1.2
 ~~~~~~~~~~~
 
-* The release run has not been made. The eight-lane top's own sign-off passed in top8-full-3,
-  the run that wrote its row of ``runs/signoff.csv``, without ``--release``.
+* The release run has not been made. The eight-lane top's own sign-off passed every check
+  (30) in top8-full-4, without ``--release``.
 * The dispatcher is not at the spine's west end, as the plan puts it. The three kinds of region
   that held it there failed at the clock tree or at the global route, and it is placed by timing
   in the second column's stretch (ER-5).

@@ -21,7 +21,14 @@ and passed::
     N/A   record       31 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS wdec_top8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its figures equal top8-full-2's. An earlier whole run, top8-full-1 on the same layout, used the bench before its eight-lane patch
+Its figures equal top8-full-2's. A third whole run, top8-full-4 (17:56 to 18:55, from commit
+92a4f6f, which holds the row), compared the record and passed every
+check::
+
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS wdec_top8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+An earlier whole run, top8-full-1 on the same layout, used the bench before its eight-lane patch
 and was stopped after its layout checks had passed.
 
 ==============================================  ==============================  =================
@@ -58,5 +65,5 @@ from its edit on). The DEF and GDS of the lane, the released top and the ECO's t
 sha256 of release-4 (``c305c8fc…``, ``c0aa994c…`` and ``d2b39d34…`` for the DEF files, and
 ``ecf164d7…``, ``9ebd783a…`` and ``15bd7a44…`` for the GDS files).
 
-Open after these runs: a whole run that compares the record row, and the release run of
+Open after these runs: the release run of
 ``make signoff`` from a clean clone with all four configurations.
