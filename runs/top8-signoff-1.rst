@@ -1,5 +1,5 @@
 top8-signoff-1: first whole sign-off of the eight-lane top
-=========================================================
+==========================================================
 
 The sign-off command ran every check on the layout of top8-route-1 (final DEF ``497fb753…``) with
 the eight-lane bench of ``top8/test.patch``, as ``signoff run signoff/wdec_top8.toml -j 7``
