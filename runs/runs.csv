@@ -53,3 +53,7 @@ release-4,wdec_top,sign-off,0.0,0.0,3.4,-,0,5429,38013,-,runs/release-4.rst
 release-4,wdec_top_eco1,sign-off,0.0,0.0,3.4,-,0,5437,-,-,runs/release-4.rst
 top8-route-1,wdec_top8,final,0.0,0.0,6.1,15,0,7760,-,-,runs/top8-route-1.rst
 top8-full-2,wdec_top8,sign-off,0.0,0.0,4.6,-,0,7581,57817,-,runs/top8-signoff-1.rst
+release-5,wdec_lane,sign-off,0.0,0.0,7.1,-,0,5907,35026,46.9,runs/release-5.rst
+release-5,wdec_top,sign-off,0.0,0.0,3.4,-,0,5429,38013,-,runs/release-5.rst
+release-5,wdec_top_eco1,sign-off,0.0,0.0,3.4,-,0,5437,-,-,runs/release-5.rst
+release-5,wdec_top8,sign-off,0.0,0.0,4.6,-,0,7581,57817,-,runs/release-5.rst
