@@ -6,9 +6,9 @@ Release 1.2
 -----------
 
 Release 1.2 adds the eight-lane top ``wdec_top8``, with 40 SRAM macros and 32 weights a cycle,
-beside the six-lane top and its ECO, which stay as released. It is not yet released: its release
-run, ``make signoff`` with ``--release`` on all four configurations from a clean clone, has not
-been made, and no tag is set.
+beside the six-lane top and its ECO, which stay as released. Release 1.2 of WDEC is commit
+c8ad5b6, tagged ``v1.2``. The eight-lane top's views are built by ``make top8-views`` in
+``build/wdec_top8/views/``, and *WDEC integration*, section Eight-lane top, describes them.
 
 What 1.2 adds
 ~~~~~~~~~~~~~
@@ -34,9 +34,9 @@ What 1.2 adds
 Figures
 ~~~~~~~
 
-The eight-lane top's figures come from its layout top8-route-1, the sign-off run top8-full-2
-and the project's checks top8-checks-2 (``runs/top8-signoff-1.rst``). The six-lane figures are
-release-4's.
+The eight-lane top's figures come from the release run release-5, on the layout of top8-route-1
+(``runs/release-5.rst``). The six-lane figures are release-4's, whose layouts release-5 rebuilt
+with the same sha256.
 
 ==============================================  ==================  ==================
 Figure                                          1.1 top (ECO 1)     1.2 eight-lane top
@@ -53,8 +53,6 @@ Throughput, workload                            101.5%              101.39%
 Open in 1.2
 ~~~~~~~~~~~
 
-* The release run has not been made. The eight-lane top's own sign-off passed every check
-  (30) in top8-full-4, without ``--release``.
 * The dispatcher is not at the spine's west end, as the plan puts it. The three kinds of region
   that held it there failed at the clock tree or at the global route, and it is placed by timing
   in the second column's stretch (ER-5).
@@ -63,8 +61,26 @@ Open in 1.2
   bounds (94.12% and 97.34%).
 * Hold at the fast corner is met by 4.6 ps in sign-off, and the flat functional setup by 4.6 ps
   on a scan output's functional budget.
+* The merge stage of the second column stands just inside the third column, and the full global
+  route after the repair leaves 73 gcell edges over the capacity held back for the detailed
+  router, which clears them (``runs/top8-route-1.rst``).
 * The items of 1.1 and 1.0 below hold for the six-lane tops. For the eight-lane top they hold as
   well, except RF-6.
+
+Sign-off of 1.2
+~~~~~~~~~~~~~~~
+
+The release run release-5 ran ``make signoff THREADS=6 SIGNOFF_CORES=7 SIGNOFF_ARGS=--release``
+in a clean clone of commit c8ad5b6 beside the locked limits, with an empty build folder and an
+empty ``HOME`` (``runs/release-5.rst``). It rebuilt the lane, the released top and the ECO's top
+with release-4's sha256 and the eight-lane top with top8-route-1's, signed off all four in 224.7
+minutes, and passed the project's checks on the three tops (14 of 14, 8 of 8 on the ECO's top
+and 9 of 9 on the eight-lane top). The machine's used memory peaked at 26.6 GB of 47 GB::
+
+    SIGNOFF PASS wdec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS wdec_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS wdec_top8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.1
 -----------
