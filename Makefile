@@ -60,7 +60,7 @@ synth: lane-synth top-synth
 place: lane-place top-place
 route: lane-route top-route
 gds: lane-gds top-gds
-views: lane-views top-views eco1-views top8-views
+views: lane-views top-views top8-views
 equiv: lane-equiv top-equiv
 check-floorplan: lane-check top-check
 images: lane-image top-image top8-image
@@ -188,21 +188,20 @@ $(eval $(call level_rules,wdec_lane,lane,,,,,clk,$(LANE_RTL)))
 $(eval $(call level_rules,wdec_top,top,wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,clk pclk,$(TOP_RTL),$(LANE)/final/wdec_lane.gds))
 $(eval $(call handoff_rules,wdec_lane,lane,$(LANE),,,,,))
 $(eval $(call handoff_rules,wdec_top,top,$(TOP),wdec_lane,$(LANE)/views/wdec_lane_SS.lib,$(call stamp,$(LANE_VIEWS)),$(LANE)/views/wdec_lane.lef,$(LANE)/final/wdec_lane.gds))
+$(TOP)/synth/wdec_top.v: SYNTH_ALLOW = $(SYNTH_ALLOW_ASSERTIONS)
 
-# Sign-off of every level from the sources. The lane is signed off first, while the released top, its
-# ECO and the eight-lane top are built on the lane's views. The tops are signed off one after the
-# other, because two top runs side by side took more than the machine's 47 GB (release-2). The
-# project's own checks follow on each top.
+# Sign-off of every level from the sources. The lane is signed off first, while the top and the
+# eight-lane top are built on the lane's views. The tops are signed off one after the other, because
+# two top runs side by side took more than the machine's 47 GB (release-2). The project's own checks
+# follow on each top.
 signoff:
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) lane-gds lane-views
 	status=0; \
-	$(MAKE) -j2 lane-signoff eco1-layout top8-layout || status=1; \
+	$(MAKE) -j2 lane-signoff top-layout top8-layout || status=1; \
 	$(MAKE) top-signoff || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) top8-signoff || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) checks-eco1 || status=1; \
 	$(MAKE) checks-top8 || status=1; \
 	exit $$status
 
@@ -242,8 +241,12 @@ $(2)/reports/v0_m1_aux3.txt: $(2)/final/$(1).gds $(call stamp,scripts/deck_rule.
 	cp $(2)/aux3/result.txt $$@
 endef
 
-# Functional ECOs of the released top
-include eco.mk
+# Rule V0.M1.AUX.3 over the whole GDS of the top, and the top with its views, ready for sign-off
+$(eval $(call aux3_rules,wdec_top,$(TOP)))
+
+.PHONY: top-aux3 top-layout
+top-aux3: $(TOP)/reports/v0_m1_aux3.txt
+top-layout: top-gds top-views top-aux3
 
 # Eight-lane derivative
 include top8.mk

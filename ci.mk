@@ -11,13 +11,11 @@ ci-unit:
 	python3 scripts/test_check_floorplan.py
 
 # Testbench, its coverage, design description, locked limits and mutants at both levels, the locked
-# limits, design description and testbench of the ECO's patched copy and of the eight-lane copy, and
-# the eight-lane copy's lane RTL against rtl/
+# limits, design description and testbench of the eight-lane copy, and the eight-lane copy's lane RTL
+# against rtl/
 ci-bench:
 	signoff run signoff/wdec_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(THREADS)
 	signoff run signoff/wdec_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane -j $(THREADS)
-	$(MAKE) eco1-src
-	signoff run signoff/wdec_top_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1 -j $(THREADS)
 	$(MAKE) top8-src
 	signoff run signoff/wdec_top8.toml --only lock,design,bench --out build/signoff/ci_top8 -j $(THREADS)
 	$(MAKE) top8-lane-rtl
@@ -29,7 +27,7 @@ CI_TOP_SYNTH := $(BUILD)/ci/wdec_top/synth
 $(CI_TOP_SYNTH)/wdec_top.v: $(call stamp,$(TOP_RTL) constraints/wdec_top_func.sdc tools/synth.tcl flow/platform.tcl) $(DONT_USE)
 	$(call synthesize,wdec_top,$(CI_TOP_SYNTH),wdec_lane,,$(TOP_RTL))
 
-$(CI_TOP_SYNTH)/wdec_top.v: SYNTH_ALLOW = $(SYNTH_ALLOW_BARE_BLOCKS)
+$(CI_TOP_SYNTH)/wdec_top.v: SYNTH_ALLOW = $(SYNTH_ALLOW_BARE_BLOCKS) $(SYNTH_ALLOW_ASSERTIONS)
 
 ci-top-synth: $(CI_TOP_SYNTH)/wdec_top.v
 

@@ -1,14 +1,14 @@
 # Eight-lane derivative of the top
 
 TOP8 := $(BUILD)/wdec_top8
-TOP8_PATCHES := eco/rtl.patch eco/test.patch $(sort $(wildcard top8/*.patch))
+TOP8_PATCHES := $(sort $(wildcard top8/*.patch))
 TOP8_RTL := $(patsubst build/%,$(BUILD)/%,$(call design_files,wdec_top8))
 TOP8_SOURCES := $(shell find rtl tb -type f | sort)
 
 .PHONY: top8-src
 
-# Copy the RTL and the testbench, apply the 1.1 fix and the derivative's patches, then set eight lanes
-# and rename the top
+# Copy the RTL and the testbench, apply the derivative's patches, then set eight lanes and rename the
+# top
 $(TOP8)/src/made: $(call stamp,$(TOP8_PATCHES) $(TOP8_SOURCES) scripts/top8_copy.py)
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r rtl tb $(@D)/

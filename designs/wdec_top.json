@@ -17,6 +17,7 @@
     "rtl/wdec_dec_symbol.sv",
     "rtl/wdec_dec_windows.sv",
     "rtl/wdec_dispatch.sv",
+    "rtl/wdec_handshake_check.sv",
     "rtl/wdec_in_skid.sv",
     "rtl/wdec_lane.sv",
     "rtl/wdec_lane_beats.sv",
@@ -87,7 +88,8 @@
       "+test=errors",
       "+test=resets",
       "+test=backpressure",
-      "+test=model"
+      "+test=model",
+      "+test=handshake"
     ]
   },
   "spec": "doc/specification.rst",

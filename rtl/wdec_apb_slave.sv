@@ -254,9 +254,20 @@ module wdec_apb_slave (
     end
   end
 
+  // delay the reset of the request data
+  // TABLE_INDEX, the staging area and the clear mask reset one pclk cycle after the load
+  // and clear requests have fallen, so the clk side has stopped reading them before they
+  // change. Waiting on the requests themselves keeps this true where the asynchronous
+  // reset reaches this flop an edge before the request flops.
+  logic data_rst_n;
+
+  always_ff @(posedge pclk) begin
+    data_rst_n <= rst_n | load_request | clear_request;
+  end
+
   // write TABLE_INDEX
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!data_rst_n) begin
       table_index <= '0;
     end else if (write && address == ADDR_TABLE_INDEX && pstrb[0]) begin
       table_index <= pwdata[3:0];
@@ -266,7 +277,7 @@ module wdec_apb_slave (
   // write the staging area
   wdec_apb_stage u_stage (
     .pclk(pclk),
-    .rst_n(rst_n),
+    .rst_n(data_rst_n),
     .scan_en(scan_en),
     .write(write & stage_selected),
     .word(stage_word),
@@ -282,7 +293,7 @@ module wdec_apb_slave (
 
   // hold the clear mask for the handshake
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!data_rst_n) begin
       clear_mask <= '0;
     end else if (clear_start) begin
       clear_mask <= pwdata[ERROR_BITS-1:0];

@@ -4,6 +4,7 @@ module wdec_cmd_respond (
   input  logic clk,
   input  logic rst_n,
   input  logic request,
+  input  logic enable,
   input  logic finish,
   output logic start,
   output logic active,
@@ -20,7 +21,9 @@ module wdec_cmd_respond (
     .q(request_sync)
   );
 
-  assign start = request_sync & !ack & !active;
+  // Take no request while the clk domain is quiet after its reset. An acknowledge cut
+  // short by that reset may still be acted on in pclk, so the data must not change yet.
+  assign start = request_sync & !ack & !active & enable;
 
   // work, acknowledge, then wait for the request to fall
   // A request withdrawn by a pclk reset cancels unfinished work without an acknowledge.

@@ -45,6 +45,22 @@ module wdec_control (
     .rst_n_sync(pclk_rst_n)
   );
 
+  // stay quiet after a clk reset
+  // For 64 clk cycles after the reset no command is taken, which is longer than the pclk
+  // side takes to act on an acknowledge that the reset cut short (three pclk cycles).
+  logic [6:0] quiet_count;
+  logic serve;
+
+  always_ff @(posedge clk) begin
+    if (!clk_rst_n) begin
+      quiet_count <= '0;
+    end else if (!serve) begin
+      quiet_count <= quiet_count + 7'd1;
+    end
+  end
+
+  assign serve = quiet_count[6];
+
   // serve the register file
   logic [ERROR_BITS-1:0] error;
   logic load_request;
@@ -93,6 +109,7 @@ module wdec_control (
   wdec_cmd_respond u_load (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .enable(serve),
     .request(load_request),
     .finish(tbl_accept),
     .start(load_start),
@@ -144,6 +161,7 @@ module wdec_control (
   wdec_cmd_respond u_snapshot (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .enable(serve),
     .request(snapshot_request),
     .finish(1'b1),
     .start(snapshot_start),
@@ -169,6 +187,7 @@ module wdec_control (
   wdec_cmd_respond u_clear (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .enable(serve),
     .request(clear_request),
     .finish(1'b1),
     .start(clear_start),
@@ -184,6 +203,20 @@ module wdec_control (
     .clear_apply(clear_active),
     .clear_mask(clear_mask),
     .error(error)
+  );
+
+  // check the command crossings
+  wdec_handshake_check u_handshake_check (
+    .clk(clk),
+    .pclk(pclk),
+    .snapshot_request(snapshot_request),
+    .snapshot_ack(snapshot_ack),
+    .snapshot(snapshot),
+    .load_request(load_request),
+    .table_index(table_index),
+    .stage(stage),
+    .clear_request(clear_request),
+    .clear_mask(clear_mask)
   );
 
 endmodule

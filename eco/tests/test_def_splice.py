@@ -6,7 +6,7 @@ import sys
 import tempfile
 import unittest
 
-SCRIPT = os.path.join(os.path.dirname(__file__), "..", "scripts", "def_splice.py")
+SCRIPT = os.path.join(os.path.dirname(__file__), "..", "..", "scripts", "def_splice.py")
 
 BASE = """VERSION 5.8 ;
 DESIGN top ;

@@ -7,7 +7,7 @@ import sys
 import tempfile
 import unittest
 
-SCRIPT = os.path.join(os.path.dirname(__file__), "..", "scripts", "eco_round.py")
+SCRIPT = os.path.join(os.path.dirname(__file__), "..", "..", "scripts", "eco_round.py")
 
 # a and b are routed by the round, c and d are held, e has one connection
 ROUND = """VERSION 5.8 ;
