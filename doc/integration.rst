@@ -400,8 +400,9 @@ and Stream rules) states in full:
 * Keep at most eight packets open, one for each TID, and send the beats of one TID
   in order. Start a TID's next packet only after its TLAST beat.
 * Hold ``2 x NUM_LANES`` credits after the ``clk`` domain leaves reset, spend one on
-  each header, and add one for each cycle in which ``s_axis_credit`` is 1. A header
-  sent without a credit is legal but stalls all TIDs until a slot frees.
+  each header, and add one for each cycle in which ``s_axis_credit`` is 1. Send every
+  header with a credit, because a header sent without one can stall the stream until
+  ``rst_n``.
 * After ``rst_n``, reset the credit count and start each TID again with a header.
 * Keep at least ``NUM_LANES`` packets open for full throughput.
 

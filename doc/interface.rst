@@ -431,10 +431,12 @@ header beat and get one back for each cycle in which ``s_axis_credit`` is 1. The
 block returns a credit when a chunk completes or is dropped. Several returns in one
 cycle are queued and pulsed on consecutive cycles.
 
-A header sent without a credit is not an error. A good header waits, with
-``s_axis_tready`` low, until a slot is free, and so stalls all TIDs behind it. A
-header that fails a check or carries TLAST takes no slot, so it is dropped at once
-and returns a credit like any other drop.
+You must send every header with a credit. A good header sent without one waits,
+with ``s_axis_tready`` low, until a slot is free, which may never happen. The
+chunks that hold the slots can all be held by their wait masks behind an open chunk
+whose remaining beats are queued behind that header, and the stream then stalls until
+``rst_n``. A header that fails a check or carries TLAST takes no slot, so it is
+dropped at once and returns a credit like any other drop.
 
 Slots
 ~~~~~
@@ -844,10 +846,6 @@ Requests that meet
        slot, apart from the one cycle of the rule in `Slots`_. Each completion and
        each drop returns exactly one credit, and returns of one cycle are queued,
        so no credit is lost or doubled.
-   * - A good header while every slot is taken
-     - The header waits at the dispatcher until a slot is free, and the beats
-       behind it wait as well. A bad header takes no slot, so it is dropped
-       without waiting.
    * - A table load and chunks in flight that use its index
      - Headers accepted before the TABLE beat is injected use the old contents, or
        are dropped with ``BAD_TABLE`` if the index was not valid. Headers accepted
