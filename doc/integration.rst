@@ -369,8 +369,8 @@ of their clocks. Keep both clocks running while the resets are low, because the 
 behind the reset synchronizers reset synchronously. Hold ``rst_n`` low for at least 16
 ``clk`` cycles, which covers the reset pipeline through the spine to the farthest
 lane, and ``presetn`` low for at least 4 ``pclk`` cycles. The two resets may be
-released in either order. The APB port answers from the fifth rising ``pclk`` edge
-after ``presetn`` rises.
+released in either order. ``apb_pready`` rises at the fifth rising ``pclk`` edge
+after ``presetn`` rises, so an APB access that waits for it completes at the sixth.
 
 A reset of the ``clk`` domain alone drops all chunks in flight and restores the
 chunk credits, so reset the stream source with ``rst_n``. After it, the ``clk`` domain

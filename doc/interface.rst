@@ -633,9 +633,10 @@ Access rules
 
 ``apb_pready`` is 1 in the access phase (no wait states), except around a reset of
 the ``pclk`` domain. It is 0 from the first rising ``pclk`` edge after ``presetn``
-falls until the fifth rising edge after ``presetn`` rises, which is three cycles after
-the reset synchronizer releases. ``apb_pslverr`` is 1 for an unmapped address, a
-write to a read-only register, and a refused write. A refused access has no effect,
+falls, and the block sets it to 1 at the fifth rising edge after ``presetn`` rises,
+three cycles after the reset synchronizer releases. An access that waits for it
+completes at the sixth edge. ``apb_pslverr`` is 1 for an unmapped address, a write to
+a read-only register, and a refused write. A refused access has no effect,
 and its read data is 0. A read of a write-only register completes without an error
 and reads 0.
 
@@ -808,19 +809,21 @@ First cycle after a reset
    * - ``rst_n``
      - A stream beat offered in the first cycle after ``rst_n`` rises waits until
        ``s_axis_tready`` rises, then transfers normally. ``s_axis_tready`` rises
-       at the seventh rising ``clk`` edge after ``rst_n`` rises, or at the eighth
-       if ``rst_n`` rises close to an edge, and by then every lane has left reset.
+       at rising ``clk`` edge ``4 + N/2`` after ``rst_n`` rises (the seventh at six
+       lanes and the eighth at eight), or one edge later if ``rst_n`` rises close
+       to an edge, and by then every lane has left reset.
        ``wb_valid`` stays 0 until the first word of a chunk sent after the reset,
        and ``wb_ready`` is ignored until then. An APB command write is refused
        until ``STATUS.CLK_RESET`` reads 0, and after that it is carried out once
        the quiet period of `Commands across a reset`_ has ended.
        Other APB accesses are not affected by ``rst_n``.
    * - ``presetn``
-     - An APB access begun in the first cycle after ``presetn`` rises waits
-       (``apb_pready`` 0) until the fifth rising ``pclk`` edge after ``presetn``
-       rises, then completes normally. By then the synchronizers have refilled, so
-       ``STATUS.CLK_RESET`` and ``ERROR`` show the ``clk`` domain's state. The
-       stream and output ports are not affected by ``presetn``.
+     - An APB access begun in the first cycle after ``presetn`` rises waits in its
+       access phase. ``apb_pready`` rises at the fifth rising ``pclk`` edge after
+       ``presetn`` rises, and the access completes normally at the sixth. By then
+       the synchronizers have refilled, so ``STATUS.CLK_RESET`` and ``ERROR`` show
+       the ``clk`` domain's state. The stream and output ports are not affected by
+       ``presetn``.
 
 
 Requests that meet
@@ -876,11 +879,12 @@ Requests that meet
        index as valid.
    * - ``SNAPSHOT`` while events are counted
      - The copies are taken at one ``clk`` edge. A word counts in ``WORDS_OUT``
-       from the sixth ``clk`` cycle after the cycle in which it transfers, and its
-       chunk counts in ``CHUNKS_DONE`` one cycle later, so a snapshot can hold
-       that word without its chunk. A drop counts in ``CHUNKS_DROPPED`` from the
-       fourth cycle after the beat that decides it transfers at the port, or later
-       if that beat waits inside the block.
+       from ``clk`` cycle ``3 + N/2`` after the cycle in which it transfers (the
+       sixth at six lanes and the seventh at eight), and its chunk counts in
+       ``CHUNKS_DONE`` one cycle later, so a snapshot can hold that word without
+       its chunk. A drop counts in ``CHUNKS_DROPPED`` from the fourth cycle after
+       the beat that decides it transfers at the port, or later if that beat waits
+       inside the block.
    * - An APB read and a change of the register it reads
      - The read returns the value of its setup phase, or of the last cycle before
        ``apb_pready`` rises if the access waits. A change at the edge that ends
