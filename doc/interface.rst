@@ -662,12 +662,14 @@ ends a busy command. A command write is refused while its busy bit is 1 or while
    * - Command
      - Action in the ``clk`` domain
    * - ``TABLE_LOAD``
-     - Once all lanes have a free beat buffer, injects one TABLE beat into the
-       broadcast pipeline (the staging area with ``TABLE_INDEX`` in bits
-       ``[511:508]``) and sets ``TABLE_VALID[index]`` in the same cycle. The
-       injection holds the stream for two cycles. ``LOAD_BUSY`` falls after that.
-       Writes to ``STAGE`` and ``TABLE_INDEX`` are refused while ``LOAD_BUSY`` is
-       1.
+     - Waits until the stream beats that transferred at the port before the write
+       have left the input buffer, and until all lanes have a free beat buffer.
+       Those beats can wait there for a free beat buffer in their lane, so the
+       load waits with them. Then injects one TABLE beat into the broadcast
+       pipeline (the staging area with ``TABLE_INDEX`` in bits ``[511:508]``) and
+       sets ``TABLE_VALID[index]`` in the same cycle. The injection holds the
+       stream for two cycles. ``LOAD_BUSY`` falls after that. Writes to ``STAGE``
+       and ``TABLE_INDEX`` are refused while ``LOAD_BUSY`` is 1.
    * - ``SNAPSHOT``
      - Copies ``TABLE_VALID`` and the three counters at one ``clk`` edge. When
        ``SNAPSHOT_BUSY`` has fallen, the ``pclk`` side holds the copies until the
@@ -676,10 +678,11 @@ ends a busy command. A command write is refused while its busy bit is 1 or while
      - Clears the error bits written as 1. ``CLEAR_BUSY`` falls no earlier than
        ``ERROR`` shows the result of the clear.
 
-A header accepted after the TABLE beat was injected uses the new table. To use a
-table, you load it and wait until ``LOAD_BUSY`` reads 0 before you send the header.
-Loading an index that is in use is allowed. A chunk whose header reached its lane
-before the TABLE beat keeps the old contents.
+A header that transferred at the port before the ``TABLE_LOAD`` write uses the old
+table, and a header sent after ``LOAD_BUSY`` reads 0 uses the new one. For a header
+sent while ``LOAD_BUSY`` is 1 the order is free. To use a table, you load it and wait
+until ``LOAD_BUSY`` reads 0 before you send the header. Loading an index that is in
+use is allowed.
 
 Interrupt
 ~~~~~~~~~
@@ -789,10 +792,10 @@ safe figures rather than limits. At the specified clocks a ``pclk`` cycle lasts 
 After a reset of ``clk`` alone the busy bit falls within 71 ``clk`` cycles and five
 ``pclk`` cycles after ``rst_n`` rises, or six ``pclk`` cycles where a ``pclk`` cycle
 lasts less than 7 ``clk`` cycles. At the specified clocks that is 12 ``pclk``
-cycles. A table load can wait longer, as at any time, until every lane has a free
-beat buffer. A ``rst_n`` pulse of the minimum width can end before
-``STATUS.CLK_RESET`` samples it, so that bit need not show the reset. After a reset of ``pclk`` alone the busy bits read 0 by the time
-``apb_pready`` rises.
+cycles. A table load can wait longer, as at any time (see `Commands`_). A ``rst_n``
+pulse of the minimum width can end before ``STATUS.CLK_RESET`` samples it, so that
+bit need not show the reset. After a reset of ``pclk`` alone the busy bits read 0 by
+the time ``apb_pready`` rises.
 
 Release 1.0 has neither the quiet period nor the held data, so there a busy command
 can take data that is changing (see *WDEC release notes*).
@@ -850,12 +853,12 @@ Requests that meet
        each drop returns exactly one credit, and returns of one cycle are queued,
        so no credit is lost or doubled.
    * - A table load and chunks in flight that use its index
-     - Headers accepted before the TABLE beat is injected use the old contents, or
-       are dropped with ``BAD_TABLE`` if the index was not valid. Headers accepted
-       after it use the new contents. For a header sent while ``LOAD_BUSY`` is 1
-       the order is free. A chunk keeps the copy of the table that its header
-       took in its lane, so a load never changes a chunk that is being captured,
-       decoded or held.
+     - A header that transferred at the port before the ``TABLE_LOAD`` write uses
+       the old contents, or is dropped with ``BAD_TABLE`` if the index was not
+       valid. A header sent after ``LOAD_BUSY`` reads 0 uses the new contents. For
+       a header sent while ``LOAD_BUSY`` is 1 the order is free. A chunk keeps the
+       copy of the table that its header took in its lane, so a load never changes
+       a chunk that is being captured, decoded or held.
    * - A TABLE beat and a header copy on one lane's table store
      - The lane handles its beats in arrival order. A header copies its table with
        the writes of all TABLE beats that reached the lane before it, and with none
