@@ -932,8 +932,9 @@ specification and *WDEC interface* hold the built behaviour.
    * - Table load cut by ``presetn``
      - contents of the index unspecified, the index may be marked valid
      - the load is cancelled unless the dispatcher has accepted it, and an accepted
-       load spoils only its own index
-     - The ``clk`` side copies the index when it takes the request.
+       load writes the whole staged table to its own index
+     - The ``clk`` side copies the index when it takes the request, and the
+       ``pclk`` side holds the staged table until the requests have fallen.
 
 RTL freeze
 ----------
