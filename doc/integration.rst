@@ -284,10 +284,16 @@ every port, and the block pads its own inputs for hold.
      - ``apb_*``, ``irq``
      - 5 ns
      - 5 ns
-   * - Test ports, ``func`` mode
-     - ``scan_en``, ``scan_in``, ``scan_out``
+   * - Test ports, ``clk``, ``func`` mode
+     - ``scan_en``, bits 0 to ``5 x NUM_LANES + 3`` (0 to 33) of ``scan_in`` and
+       ``scan_out``
      - 410 ps
      - 410 ps
+   * - Test ports, ``pclk``, ``func`` mode
+     - bit ``5 x NUM_LANES + 4`` (34) of ``scan_in`` and ``scan_out``, the ``pclk``
+       chain
+     - 4 ns
+     - 4 ns
    * - All ports, ``shift`` mode
      -
      - 4 ns
