@@ -89,7 +89,9 @@
       "+test=resets",
       "+test=backpressure",
       "+test=model",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=mismatch",
+      "+test=reload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -240,6 +240,10 @@ package wdec_tb_env;
     function automatic void chunk_finished(chunk c, bit dropped);
       c.complete = 1'b1;
       c.complete_cycle = cycle;
+      if (c.early_words > 0 || c.wrong_words > 1) begin
+        note($sformatf("%s %s with %0d words early and %0d words wrong", c.name(), dropped ? "dropped" : "completed",
+                       c.early_words, c.wrong_words));
+      end
       completions++;
       if (dropped) begin
         chunks_dropped++;
@@ -334,6 +338,29 @@ package wdec_tb_env;
       end
     endfunction
 
+    // Report the first word of a chunk that leaves before the last beat of its packet, since that beat can
+    // still drop the chunk. A dropped chunk must deliver no word.
+    function automatic void early_word(chunk c, int k);
+      c.early_words++;
+      if (c.early_words == 1) begin
+        fail($sformatf("%s: word %0d left when %0d of its %0d beats had transferred%s", c.name(), k,
+                       c.beat_cycle.size(), c.beat.size(),
+                       c.outcome == OUTCOME_DELIVER ? "" : $sformatf(", and its beat %0d drops it", c.drop_beat)));
+      end
+    endfunction
+
+    function automatic int wrong_weights(logic [WORD_BITS-1:0] data, logic [WORD_BITS-1:0] expected,
+                                         logic [WORD_BITS-1:0] mask);
+      int count;
+      count = 0;
+      for (int j = 0; j < WORDS; j++) begin
+        if (((data[16*j +: 16] ^ expected[16*j +: 16]) & mask[16*j +: 16]) != 0 || $isunknown(data[16*j +: 16] & mask[16*j +: 16])) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
     function automatic void word_accepted(logic [ROW_BITS-1:0] row, logic [WORD_BITS-1:0] data);
       chunk owner;
       int k;
@@ -360,10 +387,23 @@ package wdec_tb_env;
         end
       end
       if (owner == null) begin
-        fail($sformatf("word at row %04h matches no chunk in flight", row));
+        foreach (in_flight[i]) begin
+          if (in_flight[i].owns_row(row)) begin
+            owner = in_flight[i];
+            break;
+          end
+        end
+        if (owner == null) begin
+          fail($sformatf("word at row %04h matches no chunk in flight", row));
+        end else begin
+          early_word(owner, (row - owner.base) & 16'hFFFF);
+        end
         return;
       end
       k = (row - owner.base) & 16'hFFFF;
+      if (owner.beat_cycle.size() < owner.beat.size()) begin
+        early_word(owner, k);
+      end
       settle_version(owner, k, data);
       expected = owner.word_data(k);
       mask = owner.word_mask(k);
@@ -379,10 +419,12 @@ package wdec_tb_env;
             end
           end
         end
-        for (int j = 0; j < WORDS; j++) begin
+        owner.wrong_words++;
+        for (int j = 0; j < WORDS && owner.wrong_words == 1; j++) begin
           if (((data[16*j +: 16] ^ expected[16*j +: 16]) & mask[16*j +: 16]) != 0 || $isunknown(data[16*j +: 16] & mask[16*j +: 16])) begin
-            fail($sformatf("%s word %0d (row %04h): weight %0d is %04h, expected %04h",
-                           owner.name(), k, row, WORDS * k + j, data[16*j +: 16], expected[16*j +: 16]));
+            fail($sformatf("%s word %0d (row %04h): weight %0d is %04h, expected %04h, %0d of 32 weights wrong",
+                           owner.name(), k, row, WORDS * k + j, data[16*j +: 16], expected[16*j +: 16],
+                           wrong_weights(data, expected, mask)));
             break;
           end
         end
@@ -411,15 +453,18 @@ package wdec_tb_env;
       end
     endfunction
 
+    // A pulse with no completion behind it is reported and not counted, so that one extra credit does not
+    // fail every pulse after it.
     function automatic void credit_pulse();
+      if (credit_pulses >= completions) begin
+        fail($sformatf("credit pulse %0d came before a chunk completed or was dropped (%0d so far)",
+                       credit_pulses + 1, completions));
+        return;
+      end
       credits++;
       credit_pulses++;
       if (credits > CREDITS) begin
         fail($sformatf("s_axis_credit raised the source above %0d credits", CREDITS));
-      end
-      if (credit_pulses > completions) begin
-        fail($sformatf("credit pulse %0d came before a chunk completed or was dropped (%0d so far)",
-                       credit_pulses, completions));
       end
     endfunction
 
@@ -3821,6 +3866,264 @@ package wdec_tb_env;
       end
     endtask
 
+    // Give a chunk a LENGTH past the end of its stream, with noise in the exponent beats that this adds
+    function automatic chunk overrun(exponent_mix mix, int table_index, int base, int length);
+      chunk c;
+      bit stream [STREAM_BITS];
+      int stream_bits;
+      c = make_chunk(mix, table_index, base);
+      stream_bits = c.length;
+      for (int i = 0; i < STREAM_BITS; i++) begin
+        stream[i] = i < stream_bits ? c.beat[2 * (i / BEAT_BITS) + 2][i % BEAT_BITS] : random_below(2) == 1;
+      end
+      c.label = $sformatf("LENGTH %0d over %0d stream bits", length, stream_bits);
+      c.length = length;
+      c.exponent_beats = (length + BEAT_BITS - 1) / BEAT_BITS;
+      c.assemble(stream);
+      c.error_bit = ERR_LENGTH_MISMATCH;
+      self_check(c);
+      return c;
+    endfunction
+
+    // Send one chunk per lane whose LENGTH runs past its stream, and when they have completed, one chunk in
+    // each of their slots with its beats spread out. The chunks that follow must deliver every word by the
+    // decode rule after their last beat, or no word when a late TLAST drops them.
+    task automatic run_mismatch();
+      int past [5] = '{4428, 4428, 5100, 1500, 1500};
+      int gaps [5] = '{8, 8, 4, 2, 1};
+      bit late [5] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+      code_table uniform_table;
+      exponent_mix mix;
+      int exponents [$];
+      int lengths [$];
+      for (int s = 0; s < 8; s++) begin
+        exponents.push_back(118 + s);
+        lengths.push_back(3);
+      end
+      uniform_table = new();
+      uniform_table.build(exponents, lengths, 0);
+      load_table(1, uniform_table);
+      mix = geometric_mix(118, 1, 8, 100);
+
+      for (int round = 0; round < 5; round++) begin
+        chunk overran [$];
+        chunk after [$];
+        chunk c;
+        logic [31:0] bits;
+        int longest;
+        int row;
+        row = 16'h1000 * round;
+        note($sformatf("mismatch: %0d chunks of 3,072 stream bits with LENGTH %0d, one after another at full rate",
+                       LANES, 3 * WEIGHTS + past[round]));
+        for (int i = 0; i < LANES; i++) begin
+          c = overrun(mix, 1, row + 16'h40 * i, 3 * WEIGHTS + past[round]);
+          if (c.mode != MODE_HUFFMAN || c.exponent_beats != (3 * WEIGHTS + past[round] + BEAT_BITS - 1) / BEAT_BITS) begin
+            $fatal(1, "bench: %s is not a Huffman chunk of %0d exponent beats", c.name(), c.exponent_beats);
+          end
+          c.tid = i;
+          queue_beats(c, 0, c.beat.size() - 1);
+          overran.push_back(c);
+        end
+        foreach (overran[i]) begin
+          while (!overran[i].complete) begin
+            @(posedge bus.clk);
+          end
+        end
+
+        // interleave the beats of the following chunks, with idle cycles after each
+        note($sformatf("mismatch: then a chunk%s in each of their slots, the beats of all interleaved %0d cycles apart",
+                       late[round] ? " with TLAST one beat late" : "", gaps[round] + 1));
+        longest = 0;
+        for (int i = 0; i < LANES; i++) begin
+          c = make_chunk(mix, 1, row + 16'h800 + 16'h40 * i);
+          if (late[round]) begin
+            c.label = "TLAST one beat late";
+            c.last[c.beat.size() - 1] = 1'b0;
+            c.beat.push_back(random_beat());
+            c.last.push_back(1'b1);
+            c.predict(table_valid_model);
+            if (c.error_bit != ERR_LATE_TLAST) begin
+              $fatal(1, "bench: %s reads as error bit %0d", c.name(), c.error_bit);
+            end
+          end else begin
+            c.label = "after a LENGTH past the stream";
+          end
+          c.tid = i;
+          after.push_back(c);
+          if (c.beat.size() > longest) begin
+            longest = c.beat.size();
+          end
+        end
+        for (int position = 0; position < longest; position++) begin
+          foreach (after[i]) begin
+            if (position < after[i].beat.size()) begin
+              queue_beats(after[i], position, position);
+              while (after[i].beat_cycle.size() <= position) begin
+                @(posedge bus.clk);
+              end
+              clk_cycles(gaps[round]);
+            end
+          end
+        end
+        wait_drained(6000, "chunks after a LENGTH past the stream");
+        bits = (32'h1 << ERR_LENGTH_MISMATCH) | (late[round] ? 32'h1 << ERR_LATE_TLAST : 32'h0);
+        expect_error_register(bits, "chunks after a LENGTH past the stream");
+        clear_errors(bits, "chunks after a LENGTH past the stream");
+      end
+      check_snapshot("mismatch");
+    endtask
+
+    // Send a raw chunk that fills its lane at full rate and, after the given number of its beats, the header
+    // of a Huffman chunk on table 3. TABLE_LOAD of table 3 is written lead pclk cycles after a pclk edge, and
+    // the stream starts offset clk cycles after that edge. Returns the clk cycles from the start of the
+    // stream to the header and from the header to the end of the write.
+    task automatic reload_trial(code_table old_table, code_table new_table, int beats, int offset, int lead,
+                                output int header_delay, output real write_after, output int version);
+      chunk filler;
+      chunk coded;
+      realtime start_time;
+      realtime header_time;
+      realtime write_time;
+      filler = make_raw(normal_mix(121, 64), 0, 16'h0100);
+      filler.label = "filling its lane";
+      filler.tid = 0;
+      coded = two_table_chunk(geometric_mix(112, 1, 16, 100), old_table, old_table, new_table, 3, 16'h0780);
+      coded.label = $sformatf("after %0d raw beats", beats);
+      coded.tid = 1;
+      if (coded.length != 4 * WEIGHTS) begin
+        $fatal(1, "bench: %s has LENGTH %0d", coded.name(), coded.length);
+      end
+      @(posedge bus.pclk);
+      fork
+        begin
+          pclk_cycles(lead);
+          reg_write(REG_TABLE_LOAD, 32'h1);
+          wait_status_clear(STATUS_LOAD_BUSY, "reload of table 3");
+        end
+        begin
+          wait (bus.apb_psel === 1'b1 && bus.apb_penable === 1'b1 && bus.apb_pwrite === 1'b1
+                && bus.apb_paddr == REG_TABLE_LOAD);
+          @(posedge bus.pclk);
+          write_time = $realtime;
+        end
+        begin
+          clk_cycles(offset);
+          start_time = $realtime;
+          queue_beats(filler, 0, beats - 1);
+          queue_beats(coded, 0, 0);
+          queue_beats(filler, beats, filler.beat.size() - 1);
+          queue_beats(coded, 1, coded.beat.size() - 1);
+          while (!coded.header_sent) begin
+            @(posedge bus.clk);
+          end
+          header_time = $realtime;
+        end
+      join
+      table_loaded[3] = new_table;
+      wait_drained(4000, coded.label);
+      header_delay = $rtoi((header_time - start_time) / period_ns + 0.5);
+      write_after = (write_time - header_time) / period_ns;
+      note($sformatf("reload: header %0d cycles into the stream, %0.1f cycles before the write ended, decoded with code %s",
+                     header_delay, write_after, coded.version == 0 ? "A" : coded.version == 1 ? "B" : "unknown"));
+      version = coded.version;
+
+      // load code A again and stage code B
+      stage_changes(new_table.image, old_table.image);
+      reg_write(REG_TABLE_LOAD, 32'h1);
+      wait_status_clear(STATUS_LOAD_BUSY, "load of table 3");
+      table_loaded[3] = old_table;
+      stage_changes(old_table.image, new_table.image);
+    endtask
+
+    // Reload table 3 just after a header on it has transferred while a raw chunk holds the stream. The header
+    // came before the write, so its chunk must decode with the old code A, not the staged code B.
+    task automatic run_reload();
+      localparam real PCLK_NS = 10.0;
+      code_table code_a;
+      code_table code_b;
+      logic [BEAT_BITS-1:0] image;
+      int exponents [$];
+      int lengths [$];
+      int delay [LANES / 2];
+      int seen;
+      int trials;
+      int hits;
+      int preceding;
+      int wrong;
+      int version;
+      real write_after;
+
+      // two codes of 4 bits for 16 symbols, every exponent one higher in code B
+      for (int s = 0; s < 16; s++) begin
+        exponents.push_back(112 + s);
+        lengths.push_back(4);
+      end
+      code_a = new();
+      code_a.build(exponents, lengths, 0);
+      image = code_a.image;
+      for (int s = 0; s < 16; s++) begin
+        image[SYMBOL_LSB + 8 * s +: 8] = code_a.symbol[s] + 1;
+      end
+      code_b = new();
+      code_b.from_image(image);
+      load_table(3, code_a);
+      stage_changes(code_a.image, code_b.image);
+
+      // The raw chunk moves two lanes on with every trial, and the header's delay depends on its lane. Each
+      // beat count first runs once in every lane pair with the write well after the header, to measure it.
+      trials = 0;
+      hits = 0;
+      preceding = 0;
+      wrong = 0;
+      for (int beats = 8; beats <= 23; beats += 3) begin
+        note($sformatf("reload: the header after %0d beats of the raw chunk, the write from 1 to 3 cycles after it", beats));
+        for (int trial = 0; trial < 4 * LANES / 2; trial++) begin
+          int pair;
+          int target;
+          int lead;
+          int offset;
+          pair = trial % (LANES / 2);
+          target = trial / (LANES / 2);
+          lead = 20;
+          offset = 0;
+          if (target > 0) begin
+            lead = 0;
+            while ((lead + 3) * PCLK_NS / period_ns < delay[pair] + target) begin
+              lead++;
+            end
+            offset = $rtoi((lead + 3) * PCLK_NS / period_ns) - delay[pair] - target;
+          end
+          reload_trial(code_a, code_b, beats, offset, lead, seen, write_after, version);
+          if (target == 0) begin
+            delay[pair] = seen;
+          end
+          trials++;
+          if (write_after > 0.0 && write_after <= 5.0) begin
+            hits++;
+          end
+          if (write_after > 0.0) begin
+            preceding++;
+          end
+          if (write_after > 0.0 && version != 0) begin
+            wrong++;
+            if (wrong == 1) begin
+              fail($sformatf("a chunk on table 3 whose header transferred %0d raw beats into the stream and %0.1f clk cycles before the TABLE_LOAD write ended was not decoded with the old code A",
+                             beats, write_after));
+            end
+          end
+        end
+      end
+      note($sformatf("reload: %0d of %0d headers transferred within 5 clk cycles before the write ended", hits, trials));
+      if (hits == 0) begin
+        fail("no header transferred within 5 clk cycles before the TABLE_LOAD write ended");
+      end
+      if (wrong > 1) begin
+        fail($sformatf("%0d of %0d chunks whose header transferred before the TABLE_LOAD write ended were not decoded with the old code A",
+                       wrong, preceding));
+      end
+      check_snapshot("reload");
+    endtask
+
     // main sequence
 
     task automatic main();
@@ -3851,6 +4154,8 @@ package wdec_tb_env;
         "backpressure": watchdog_cycles = 40000;
         "model": watchdog_cycles = 100000;
         "handshake": watchdog_cycles = 60000;
+        "mismatch": watchdog_cycles = 30000;
+        "reload": watchdog_cycles = 150000;
         default: begin
           fail($sformatf("no run named %s", test_name));
           $fatal(1, "unknown run");
@@ -3874,6 +4179,8 @@ package wdec_tb_env;
         "backpressure": run_backpressure();
         "model": run_model();
         "handshake": run_handshake();
+        "mismatch": run_mismatch();
+        "reload": run_reload();
         default: ;
       endcase
 

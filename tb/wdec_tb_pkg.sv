@@ -416,6 +416,8 @@ package wdec_tb_pkg;
     chunk alternative;
     int version;
     longint beat_cycle [$];
+    int early_words;
+    int wrong_words;
 
     function new(int number);
       id = number;
@@ -441,6 +443,8 @@ package wdec_tb_pkg;
       next_word = 0;
       alternative = null;
       version = -1;
+      early_words = 0;
+      wrong_words = 0;
       foreach (weight[w]) begin
         weight[w] = '0;
         specified[w] = 1;
