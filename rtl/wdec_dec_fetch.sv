@@ -32,6 +32,8 @@ module wdec_dec_fetch (
   logic start;
   logic busy;
   logic fetch_slot;
+  logic [13:0] walk_length;
+  logic walk_raw;
   logic [12:0] fetch_length;
   logic fetch_raw;
   logic fetch_single;
@@ -132,9 +134,19 @@ module wdec_dec_fetch (
     end
   end
 
+  // A chunk that ends well before LENGTH outputs its last word and frees its slot while the walk
+  // still runs, and the slot's next header must not change the walk's end. The length and mode
+  // are therefore held from the start of the walk.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      walk_length <= slot_length[target_slot];
+      walk_raw <= slot_raw_mode[target_slot];
+    end
+  end
+
   // size the fetch from LENGTH
-  assign fetch_length = 13'(slot_length[fetch_slot] - 14'd1);
-  assign fetch_raw = slot_raw_mode[fetch_slot];
+  assign fetch_length = 13'(walk_length - 14'd1);
+  assign fetch_raw = walk_raw;
   assign fetch_final = fetch_raw ? 7'd127 : fetch_length[12:6];
   assign fetch_single = !fetch_raw && !fetch_length[5];
   assign fetch_last_bit = fetch_raw ? 6'd63 : fetch_length[5:0];
