@@ -222,8 +222,11 @@ The dispatcher decides on one beat a cycle. It chooses the slot for the next hea
 cycle ahead, from registered state, so a good header that follows a slot assignment in
 the next cycle waits one cycle. Completions and drops free their slot, lower the hold
 levels they release and queue their chunk credit one cycle after the dispatcher sees
-them, so they stay off the path of the stream decision. A table load holds the stream
-for two cycles, one to request the injection and one to inject the TABLE beat.
+them, so they stay off the path of the stream decision. A table load first passes on the
+beats that stood in the input skid buffer when its request reached ``clk``, since their
+headers may have transferred before the ``TABLE_LOAD`` write and must take the old table.
+It then holds the stream for two cycles, one to request the injection and one to inject
+the TABLE beat.
 
 Merge arbitration
 ~~~~~~~~~~~~~~~~~

@@ -11,6 +11,7 @@ module wdec_dispatch #(
   input  logic                           beat_last,
   input  logic [wdec_pkg::TID_BITS-1:0]  beat_tid,
   output logic                           beat_ready,
+  input  logic                           beat_queued,
   input  logic                           tbl_valid,
   input  logic [wdec_pkg::BEAT_BITS-1:0] tbl_data,
   output logic                           tbl_accept,
@@ -79,6 +80,10 @@ module wdec_dispatch #(
   logic                              inject;
   logic                              inject_request;
   logic                              table_seen;
+  logic                              table_pending;
+  logic                              ahead_counted;
+  logic [1:0]                        ahead_left;
+  logic                              ahead_clear;
 
   // chunk credit queue
   logic [4:0]                        credit_pending;
@@ -397,10 +402,30 @@ module wdec_dispatch #(
     end
   end
 
+  // A header that transferred at the port before the TABLE_LOAD write must copy the old
+  // table, but it can still wait in the input skid buffer when the load reaches clk. The
+  // beats held there at that point are therefore passed on before the injection.
+  assign table_pending = tbl_valid && !table_seen && !inject;
+  assign ahead_clear = ahead_counted ? ahead_left == 2'd0 : !beat_valid && !beat_queued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_counted <= 1'b0;
+      ahead_left <= '0;
+    end else if (!table_pending) begin
+      ahead_counted <= 1'b0;
+    end else if (!ahead_counted) begin
+      ahead_counted <= 1'b1;
+      ahead_left <= 2'(beat_valid) + 2'(beat_queued) - 2'(take);
+    end else if (take && ahead_left != 2'd0) begin
+      ahead_left <= ahead_left - 2'd1;
+    end
+  end
+
   // Inject a staged table. The request cycle blocks the stream, so the credits seen in
   // it are still there in the injection cycle. The loader drops tbl_valid after the
   // accept pulse, and a table is not taken twice before it does.
-  assign inject_request = tbl_valid && !table_seen && !inject && (&credit_ready);
+  assign inject_request = table_pending && ahead_clear && (&credit_ready);
   assign tbl_accept = inject;
 
   always_ff @(posedge clk) begin

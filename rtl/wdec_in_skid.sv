@@ -16,10 +16,10 @@ module wdec_in_skid
   output logic [BEAT_BITS-1:0] head_data,
   output logic                 head_last,
   output logic [TID_BITS-1:0]  head_tid,
-  input  logic                 head_ready
+  input  logic                 head_ready,
+  output logic                 spare_valid
 );
 
-  logic                 spare_valid;
   logic [BEAT_BITS-1:0] spare_data;
   logic                 spare_last;
   logic [TID_BITS-1:0]  spare_tid;

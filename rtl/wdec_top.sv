@@ -100,6 +100,7 @@ module wdec_top #(
   logic                 beat_last;
   logic [TID_BITS-1:0]  beat_tid;
   logic                 beat_ready;
+  logic                 beat_queued;
 
   wdec_in_skid u_in_skid (
     .clk(clk),
@@ -115,7 +116,8 @@ module wdec_top #(
     .head_data(beat_data),
     .head_last(beat_last),
     .head_tid(beat_tid),
-    .head_ready(beat_ready)
+    .head_ready(beat_ready),
+    .spare_valid(beat_queued)
   );
 
   // broadcast stages, one per column
@@ -144,6 +146,7 @@ module wdec_top #(
     .beat_last(beat_last),
     .beat_tid(beat_tid),
     .beat_ready(beat_ready),
+    .beat_queued(beat_queued),
     .tbl_valid(tbl_valid),
     .tbl_data(tbl_data),
     .tbl_accept(tbl_accept),
