@@ -89,9 +89,7 @@
       "+test=resets",
       "+test=backpressure",
       "+test=model",
-      "+test=handshake",
-      "+test=mismatch",
-      "+test=reload"
+      "+test=handshake"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4148,8 +4148,8 @@ package wdec_tb_env;
         "raw": watchdog_cycles = 30000;
         "sizes": watchdog_cycles = 30000;
         "order": watchdog_cycles = 40000;
-        "tables": watchdog_cycles = 60000;
-        "errors": watchdog_cycles = 80000;
+        "tables": watchdog_cycles = 210000;
+        "errors": watchdog_cycles = 110000;
         "resets": watchdog_cycles = 40000;
         "backpressure": watchdog_cycles = 40000;
         "model": watchdog_cycles = 100000;
@@ -4173,8 +4173,14 @@ package wdec_tb_env;
         "raw": run_raw();
         "sizes": run_sizes();
         "order": run_order();
-        "tables": run_tables();
-        "errors": run_errors();
+        "tables": begin
+          run_tables();
+          run_reload();
+        end
+        "errors": begin
+          run_errors();
+          run_mismatch();
+        end
         "resets": run_resets();
         "backpressure": run_backpressure();
         "model": run_model();
