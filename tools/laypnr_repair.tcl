@@ -16,8 +16,14 @@ proc hold_repair_options {} {
 # Repair setup and hold on the extracted wires of the routed design, and route the changed nets
 # again, with laypnr's repair_routed_timing. Where the level bars buffer removal, setup repair
 # takes out no buffer there (-skip_buffer_removal), and hold repair keeps to the options above.
+# Where the level asks for exact extraction, every net is priced exactly (-exact) instead of the
+# selective default.
 proc repair_routed {} {
-    set options [list -hold_margin $::hold_margin -extract_args [list -ext_model_file $::rcx_rules]]
+    set extract_args [list -ext_model_file $::rcx_rules]
+    if {[info exists ::routed_exact_extraction] && $::routed_exact_extraction} {
+        lappend extract_args -exact
+    }
+    set options [list -hold_margin $::hold_margin -extract_args $extract_args]
     if {!$::routed_buffer_removal} {
         lappend options -repair_args {-skip_buffer_removal}
     }

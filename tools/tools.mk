@@ -48,11 +48,14 @@ endef
 # name (the script's by default) and a run record to write.
 # Under --no-guess a constraint that matches nothing, or anything else dropped or guessed, stops the run.
 # With STAGE_DEADLINE set, in seconds, a stage that runs longer ends early with exit code 5.
+STAGE_HOOK := tools/laypnr_checks.tcl
+REPAIR_HOOK := tools/laypnr_repair.tcl
+
 define run_stage
 mkdir -p $(or $(6),$(BUILD)/$(1))/logs
 env FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) LEVEL_DIR=$(or $(6),$(BUILD)/$(1)) \
     SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc DONT_USE=$(DONT_USE) NETLIST=$(3) BLOCK_LIBS="$(4)" BLOCK_LEFS="$(5)" \
-    STAGE_HOOK=$(CURDIR)/tools/laypnr_checks.tcl REPAIR_HOOK=$(CURDIR)/tools/laypnr_repair.tcl $(7) \
+    STAGE_HOOK=$(CURDIR)/$(STAGE_HOOK) REPAIR_HOOK=$(CURDIR)/$(REPAIR_HOOK) $(7) \
     $(PNR_TOOL) --no-guess $(foreach code,$(PNR_ALLOW),--allow $(code)) $(if $(9),--run-record $(9)) \
     $(if $(STAGE_DEADLINE),-deadline $(STAGE_DEADLINE)) -threads $(THREADS) -exit $(CURDIR)/flow/$(2) \
     2>&1 | tee $(or $(6),$(BUILD)/$(1))/logs/$(or $(8),$(basename $(2))).log
