@@ -49,7 +49,7 @@ $(STAMPS)/%.sha256: % FORCE
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 FORCE:
 
-FLOW_COMMON := $(call stamp,flow/common.tcl flow/platform.tcl) $(DONT_USE)
+FLOW_COMMON := $(call stamp,flow/common.tcl flow/platform.tcl $(STAGE_HOOK) $(REPAIR_HOOK)) $(DONT_USE)
 
 .PHONY: all synth place route final gds views equiv check-floorplan images sim signoff ci-flow ci-equiv ci-floorplan clean \
 	lane-synth lane-place lane-route lane-gds lane-views lane-equiv lane-check lane-image lane-signoff \
@@ -196,7 +196,7 @@ $(TOP)/synth/wdec_top.v: SYNTH_ALLOW = $(SYNTH_ALLOW_ASSERTIONS)
 # follow on each top.
 signoff:
 	mkdir -p $(BUILD)/signoff
-	$(MAKE) lane-gds lane-views
+	$(MAKE) lane-layout
 	status=0; \
 	$(MAKE) -j2 lane-signoff top-layout top8-layout || status=1; \
 	$(MAKE) top-signoff || status=1; \
@@ -241,10 +241,14 @@ $(2)/reports/v0_m1_aux3.txt: $(2)/final/$(1).gds $(call stamp,scripts/deck_rule.
 	cp $(2)/aux3/result.txt $$@
 endef
 
-# Rule V0.M1.AUX.3 over the whole GDS of the top, and the top with its views, ready for sign-off
+# Rule V0.M1.AUX.3 over the whole GDS of the lane and of the top, and each level with its views,
+# ready for sign-off
+$(eval $(call aux3_rules,wdec_lane,$(LANE)))
 $(eval $(call aux3_rules,wdec_top,$(TOP)))
 
-.PHONY: top-aux3 top-layout
+.PHONY: lane-aux3 lane-layout top-aux3 top-layout
+lane-aux3: $(LANE)/reports/v0_m1_aux3.txt
+lane-layout: lane-gds lane-views lane-aux3
 top-aux3: $(TOP)/reports/v0_m1_aux3.txt
 top-layout: top-gds top-views top-aux3
 

@@ -7,6 +7,6 @@
 # of that rule in the routed layout of each level, and holds for that layout only: a changed layout
 # needs its markers read again.
 set eco_cells {
-    wdec_lane {_39945_}
+    wdec_lane {_39412_}
     wdec_top {}
 }

@@ -22,3 +22,9 @@ set spine_height 56.16
 set spine_regions {
     apb {{u_control.u_apb} 0.46 0.54 0.0 0.5}
 }
+
+# Routing
+# The repair on the routed design prices every net exactly. With the selective default it left the
+# stream inputs' hold at +6.1 ps, while the full extraction of the stage's closing check found the
+# same ends 4.9 ps short (input skid buffer, against the flow's padded input hold).
+set routed_exact_extraction 1
