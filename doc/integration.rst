@@ -9,22 +9,15 @@ the weight buffer takes the output at the east edge, with the clock entering at 
 south-west corner. The ports, registers and stream format are specified in *WDEC
 interface*, and the floorplan, clocking and budgets in *WDEC specification*.
 
-The figures below come from the clean-checkout sign-off runs lane-full-6 and top-full-9
-and the project's checks on the same layouts (lane-route-3 and top-route-21), which the run
-record signoff-3 describes.
+The measured figures below come from the sign-off of release 1.3 and the project's checks
+on the same layouts, which run record release-6 describes.
 
 
 Views
 -----
 
-``make views`` builds the hand-off views of each level in ``build/<level>/views/``. From
-release 1.1 on, the top that you take is the one of ECO 1, the released top with the
-reset fix of *WDEC interface* (section Commands across a reset) patched into its routed
-layout. ``make eco1-views`` builds its views in ``build/wdec_top_eco1/views/``, under
-the same file names as the top's. The ECO keeps the released top's outline, pins, ports,
-placement and clock tree apart from the patched cells. Its LEF holds the released one's
-pins and shapes, in another order, its pin list equals the released one, and its timing
-moves by a few picoseconds (*WDEC release notes*). The
+``make views`` builds the hand-off views of each level in ``build/<level>/views/``. The
+top that you take is ``wdec_top``, whose views are in ``build/wdec_top/views/``. The
 lane's views are what the top was built and signed off on, and you need them only to
 rebuild the top.
 
@@ -58,8 +51,8 @@ rebuild the top.
      - Every pin of the abstract with its edge, layer and position, and a summary by
        port
 
-The cell-usage reports of the release are kept in ``runs/cells-wdec_lane.rpt`` and
-``runs/cells-wdec_top.rpt``.
+The cell-usage reports of the release are kept in
+[[FIGURE: cell-usage report files under runs/, wdec_lane and wdec_top]].
 
 
 Instantiation
@@ -195,8 +188,8 @@ the pin's own layer. Inside the block the layers are used as follows.
      - Power only: the block's mesh, with the supply pins on M9. Keep chip signals off
        them over the block.
 
-The top's own wiring in top-full-9 uses 2.7 mm of M1, 188.7 mm of M2, 130.4 mm of M3,
-250.7 mm of M4, 80.6 mm of M5, 187.4 mm of M6 and 34.1 mm of M7, and none on M8 or M9.
+The top's own wiring uses [[FIGURE: wire length on each of M1 to M7, wdec_top]], and
+none on M8 or M9.
 
 
 Pins
@@ -218,37 +211,37 @@ order along the edge. ``<level>_pins.csv`` gives every pin's position and layer.
    * - ``s_axis_*``
      - west
      - M4, M6
-     - y 108.56 to 144.30
-     - ``tdata`` 292 bits on M4 and 220 on M6
+     - [[FIGURE: y span of the stream pins, wdec_top]]
+     - [[FIGURE: bits of s_axis_tdata on M4 and on M6, wdec_top]]
    * - ``wb_*``
      - east
      - M4, M6
-     - y 112.14 to 148.24
-     - ``wb_valid`` and ``wb_ready`` on M6 near y = 132.8
+     - [[FIGURE: y span of the output pins, wdec_top]]
+     - [[FIGURE: layer and y of wb_valid and wb_ready, wdec_top]]
    * - ``clk``, ``rst_n``
      - south
      - M7
-     - x 9.744 and 9.872
+     - [[FIGURE: x of clk and rst_n, wdec_top]]
      - at the south-west corner
    * - ``pclk``, ``presetn``
      - south
      - M7
-     - x 187.28 and 185.36
+     - [[FIGURE: x of pclk and presetn, wdec_top]]
      -
    * - ``apb_*``, ``irq``
      - south
      - M7
-     - x 164.75 to 490.13
-     - ``apb_prdata`` x 233.4 to 239.0, ``apb_pwdata`` x 188.9 to 237.2, ``irq`` x 215.95
+     - [[FIGURE: x span of the APB pins and irq, wdec_top]]
+     - [[FIGURE: x spans of apb_prdata and apb_pwdata and x of irq, wdec_top]]
    * - ``scan_en``
      - south
      - M7
-     - x 170.90
+     - [[FIGURE: x of scan_en, wdec_top]]
      -
    * - ``scan_in``, ``scan_out``
      - south
      - M7
-     - x 15.12 to 551.57
+     - [[FIGURE: x span of scan_in and scan_out, wdec_top]]
      - each bit near the chain it feeds
 
 The supply pins VDD and VSS are M9 straps (78 and 79 shapes) across the block.
@@ -313,18 +306,18 @@ capacitances in fF, the units of the kit's Liberty.
 =========  ==============================================================================
 Level      Reference pins
 =========  ==============================================================================
-wdec_top   ``clk``: ``u_in_skid.spare_data[499]$_DFF_P_/CLK``, ``pclk``:
-           ``u_control.u_apb.u_stage.g_word[13].g_byte[1].byte_value[4]$_DFF_P_/CLK``
-wdec_lane  ``clk``: ``u_decode.u_assemble.gen_raw[0].value_n[39]$_DFF_P_/CLK``
+wdec_top   ``clk``: [[FIGURE: clk reference pin, wdec_top]],
+           ``pclk``: [[FIGURE: pclk reference pin, wdec_top]]
+wdec_lane  ``clk``: [[FIGURE: clk reference pin, wdec_lane]]
 =========  ==============================================================================
 
 Sign-off picks the reference pin at each corner on its own, so at the fast corner its pin
 can differ from the one in the views. Before each view is kept, the project's SDC view check
 reads it in a fresh session with nothing but the view netlist, the slow-corner SPEF, the
 kit's slow Liberty and, at the top, the lane's slow view. It fails on any error, warning
-or unresolved name, and times one input budget into a register. In run handoff-1 the
-``func`` view of the top timed ``s_axis_tdata[36]`` to ``u_in_skid.head_data[36]`` with
-+55.0 ps of setup slack at the slow corner.
+or unresolved name, and times one input budget into a register. On the release layout
+the ``func`` view of the top timed
+[[FIGURE: input, its register and setup slack at the slow corner in the SDC view check, wdec_top func view]].
 
 The Liberty views time every arc from the ``clk`` or ``pclk`` port, so they contain the
 block's insertion delay. Use them for the chip's timing, and the SDC views to see how the
@@ -336,9 +329,9 @@ Clocks
 
 ``clk`` runs at 909 ps (1.1 GHz) in the ``func`` mode and ``pclk`` at 10 ns. The two are
 asynchronous, and you need no phase relation between them. Both enter at the south edge,
-``clk`` at the south-west corner. The project's flat timing check of signoff-3, which reads every lane
-with its own parasitics, gives these insertion delays from the port to the registers and
-SRAM clock pins.
+``clk`` at the south-west corner. The project's flat timing check in release-6, which reads
+every lane with its own parasitics, gives these insertion delays from the port to the
+registers and SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -350,15 +343,15 @@ SRAM clock pins.
      - Fast corner
      - Mean arrival, slow / typical / fast
    * - ``clk``
-     - 54,320
-     - 410.4 to 493.3 ps, skew 83.0 ps
-     - 258.9 to 325.1 ps, skew 66.3 ps
-     - 480.1 / 374.2 / 314.2 ps
+     - [[FIGURE: clk sink pins, wdec_top flat]]
+     - [[FIGURE: clk insertion range and skew at the slow corner, wdec_top flat]]
+     - [[FIGURE: clk insertion range and skew at the fast corner, wdec_top flat]]
+     - [[FIGURE: clk mean arrival at the slow, typical and fast corners, wdec_top]]
    * - ``pclk``
-     - 701
-     - 176.0 to 185.7 ps, skew 9.7 ps
-     - 104.0 to 110.7 ps, skew 6.7 ps
-     - 179.6 / 132.7 / 107.6 ps
+     - [[FIGURE: pclk sink pins, wdec_top flat]]
+     - [[FIGURE: pclk insertion range and skew at the slow corner, wdec_top flat]]
+     - [[FIGURE: pclk insertion range and skew at the fast corner, wdec_top flat]]
+     - [[FIGURE: pclk mean arrival at the slow, typical and fast corners, wdec_top]]
 
 The mean arrival is the one that the port budgets count from, as the sign-off command
 measured it at the top's registers. Balance the chip's clock tree so that the
@@ -445,19 +438,24 @@ shift rate.
    * - ``5k + j``: chain ``j`` of lane ``k``
      - ``clk``
      - 30
-     - 1,582 to 1,586
+     - [[FIGURE: flops per lane chain, wdec_lane]]
    * - 30 to 33: the top's chains
      - ``clk``
      - 4
-     - 1,680 to 1,682
+     - [[FIGURE: flops per clk chain of the top, wdec_top]]
    * - 34: the top's chain
      - ``pclk``
      - 1
-     - 677
+     - [[FIGURE: flops in the pclk chain, wdec_top]]
 
 The 35 chains are stitched by location after placement, and the final netlist holds the
-stitched order. A full load takes 1,682 shift cycles (16.8 us at 100 MHz). The project's
-scan check shifts a pattern through every chain of the final netlists of both levels.
+stitched order. Every flop but those of the synchronizers is a scan flop, so the
+chains also hold the quiet count (``u_control.quiet_count``) and the delayed data reset
+(``u_control.u_apb.data_rst_n``) of *WDEC interface* (section Commands across a reset).
+A full load takes
+[[FIGURE: shift cycles of a full load and its time at 100 MHz, wdec_top]].
+The project's scan check shifts a pattern through every chain of the final netlists of
+both levels.
 
 
 Power
@@ -479,57 +477,53 @@ outside the block's budget.
      - Sign-off
      - Limit
    * - Power at the workload, whole block
-     - 246.0 mW
+     - [[FIGURE: power at the workload, wdec_top]]
      -
    * - Power of one lane
-     - 38.1 mW
+     - [[FIGURE: power at the workload, wdec_lane]]
      -
    * - Static IR drop in the lane
-     - 0.69%
+     - [[FIGURE: static IR drop, wdec_lane]]
      - 1.0%
    * - Static IR drop in the top, VDD / VSS
-     - 1.86% / 1.87%
+     - [[FIGURE: static IR drop on VDD and on VSS, wdec_top]]
      - 2.0%
    * - Worst sum of lane and top, one rail
-     - 2.55% (VSS)
+     - [[FIGURE: worst sum of lane and top drop and its rail, IR split check]]
      - 3%
 
-The power is taken at the typical corner over the sign-off workload (4,422.7 ns of
-simulated traffic). Of the 246.0 mW, the six lanes take 228.4 mW and the top's own logic
-about 17.6 mW, 2.5 mW of it in the clock tree. An earlier sign-off of the top, top-full-7,
-gave 245.1 mW before the top's final repair.
+The power is taken at the typical corner over the sign-off workload
+([[FIGURE: simulated time of the sign-off workload, wdec_top]]). Of the whole block's
+power, the six lanes take [[FIGURE: power of the six lanes, wdec_top]] and the top's own
+logic [[FIGURE: power of the top's own logic and of its clock tree, wdec_top]].
 
-Each SRAM is counted at 6.09 mW. Sign-off takes the power of its Liberty view at the
-workload's activity, 3.09 mW, and adds the 3 mW for each SRAM that the limits set
-(``power.macro_mw``). The lane's IR check draws the same 6.09 mW at each SRAM. The split of
-one lane below comes from the power-only sign-off run handoff-power-lane on the layouts of
-release-1, which gave the same 38.07 mW and 0.69% as release-1.
+Sign-off counts each SRAM at the power of its Liberty view at the workload's activity and
+adds the 3 mW for each SRAM that the limits set (``power.macro_mw``). The lane's IR check
+draws the same power at each SRAM. One lane's power splits as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Part of one lane, handoff-power-lane
+   * - Part of one lane
      - Power
      - Share
    * - Five SRAMs, Liberty power at the workload
-     - 15.46 mW
-     - 40.6%
+     - [[FIGURE: Liberty power of the five SRAMs at the workload, wdec_lane]]
+     - [[FIGURE: share of the lane's power, wdec_lane]]
    * - Five SRAMs, 3 mW each added by the limits
      - 15.00 mW
-     - 39.4%
-   * - Lane logic (clock tree 2.34, registers 3.10, other cells 2.17 mW)
-     - 7.61 mW
-     - 20.0%
+     - [[FIGURE: share of the lane's power, wdec_lane]]
+   * - Lane logic
+     - [[FIGURE: power of the lane's logic, its clock tree, registers and other cells, wdec_lane]]
+     - [[FIGURE: share of the lane's power, wdec_lane]]
    * - Whole lane
-     - 38.07 mW
+     - [[FIGURE: power at the workload, wdec_lane]]
      - 100%
 
-The top counts each lane at its own run's 38.07 mW, so across the block the 30 SRAMs count
-182.8 mW of the 246.0 mW, 90.0 mW of it from the 3 mW added for each. The top's own cells
-alone draw 17.61 mW, 2.53 mW of it in the clock tree, in the power-only run
-handoff-power-top. That run found no lane run that passed sign-off and so counted the lanes
-at 0 mW, which also leaves its IR drop (0.53%) without the lanes' current.
+The top counts each lane at the power of the lane's own sign-off, so across the block the
+30 SRAMs count [[FIGURE: power of the 30 SRAMs, wdec_top]], 90.0 mW of it from the 3 mW
+added for each.
 
 
 What is an estimate
@@ -541,9 +535,9 @@ What is an estimate
 * The top is signed off on the lane's abstracts: the lane's Liberty, LEF and GDS. The
   project's own flat timing reads the lanes' netlists and parasitics and confirms
   setup and hold across the boundary, but sign-off itself did not time the block flat.
-* The power and IR figures count each of the 30 SRAMs at 6.09 mW, the 3.09 mW that its
-  typical-only Liberty view gives at the workload and 3 mW that the limits add, so these
-  figures are estimates.
+* The power and IR figures count each of the 30 SRAMs at the power that its typical-only
+  Liberty view gives at the workload and the 3 mW that the limits add, so these figures
+  are estimates.
 
 
 Cell list
@@ -556,8 +550,9 @@ OAI cells of more than five inputs, the SRAM Vt flavour and the fake multi-bit f
 approves the other LVT, RVT and SLVT logic cells. Physical-only cells (taps, filler,
 decap) have no Liberty view and are on neither list. The script writes
 ``build/cells/approved.txt`` (399 cells), ``build/cells/dont_use.txt`` (436) and
-``build/cells/summary.txt``. Synthesis and every repair step use ``dont_use.txt``, and
-the cell-usage report counts banned cells in the final netlist (none at either level).
+``build/cells/summary.txt``. Synthesis and every repair step use ``dont_use.txt``, the
+cell-usage report counts banned cells in the final netlist, and the project's cell checks
+fail on any banned cell in the synthesized, placed or final netlist of either level.
 
 
 Rebuilding and sign-off
@@ -571,33 +566,53 @@ Link ``build/`` to an empty folder outside the checkout, then run:
 
 .. code-block:: sh
 
-   make views THREADS=6 RUN=<name>     # both levels from the RTL to their views
-   signoff run signoff/wdec_lane.toml --release -j 4 --out build/signoff/wdec_lane
-   signoff run signoff/wdec_top.toml --release -j 8 --out build/signoff/wdec_top
-   make checks                         # the project's own checks
-   signoff run signoff/wdec_top8.toml --release -j 7 --out build/signoff/wdec_top8
-   make checks-top8                    # the same checks on the eight-lane top
+   make signoff THREADS=6 SIGNOFF_CORES=7 SIGNOFF_ARGS=--release RUN=<name>
 
-``make views`` builds the lane first and the tops on the lane's views. At a fixed thread
-count the layouts repeat exactly, so a rebuild at ``THREADS=6`` gives the same DEF and GDS
-files as the runs above. ``make signoff`` runs
-the same steps without ``--release``. Only SIGNOFF PASS from the sign-off command counts
-as signed off.
+The command builds and signs off every level from the RTL in the steps below, and ends
+with a status other than 0 if any step fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Targets
+     - Step
+   * - ``lane-layout``
+     - The lane from the RTL to its GDS and views, and rule V0.M1.AUX.3 over its whole
+       GDS (``lane-aux3``)
+   * - ``lane-signoff``, ``top-layout``, ``top8-layout``
+     - The lane's sign-off, while the top and the eight-lane top are built on the lane's
+       views, each with the rule over its whole GDS (``top-aux3``, ``top8-aux3``)
+   * - ``top-signoff``, then ``top8-signoff``
+     - Sign-off of the two tops, one after the other
+   * - ``checks``, then ``checks-top8``
+     - The project's own checks on the lane and the top, and on the eight-lane top
+
+The router does not know rule V0.M1.AUX.3 and the sign-off DRC samples its windows, so
+the rule is taken alone from the kit's deck and read over every GDS, and a single marker
+fails the step. The tops are signed off one at a time because two top runs side by side
+took more than 47 GB of memory (release-2). ``make views`` alone builds the views of
+all three levels without sign-off. The sign-off reports are written to
+``build/signoff/<level>/``.
+
+At a fixed thread count the layouts repeat exactly, so a rebuild at ``THREADS=6`` gives
+the same DEF and GDS files as the release run. Only SIGNOFF PASS from the sign-off
+command counts as signed off.
 
 
 Eight-lane top
 --------------
 
-From release 1.2 the block is also delivered as ``wdec_top8``, which holds eight copies
-of the same lane and 40 SRAM macros and writes 32 weights a cycle. It is built from a
-copy of the RTL with the reset fix of release 1.1 and ``NUM_LANES`` set to 8, so its
+The block is also delivered as ``wdec_top8``, which holds eight copies of the same lane
+and 40 SRAM macros and writes 32 weights a cycle. It is built from a copy of ``rtl/``
+with the patches in ``top8/`` and ``NUM_LANES`` set to 8 (``make top8-src``), so its
 ports, registers and stream format are those of ``wdec_top``, except that ``scan_in``
 and ``scan_out`` are 8 x 5 + 5 = 45 bits wide. You instantiate it as ``wdec_top8``
 with the same connections as above and ``test_scan_in[44:0]`` and
 ``test_scan_out[44:0]``. The source starts with 16 chunk credits. ``make views``
 builds its views in ``build/wdec_top8/views/`` under the file names of the table in
 `Views`_, with ``wdec_top8`` as the level, so both tops' views can stand in one library.
-The figures below come from the layout top8-route-1 and its sign-off run top8-full-2.
+Its measured figures below come from release-6 as well.
 
 The die is 680.832 x 267.84 um (182,354 um², 2.54:1). The lanes stand in four columns
 with the same orientations as in the six-lane top, the upper row at y = 162.0 um and the
@@ -618,51 +633,53 @@ wide. There are no spine ends beyond the lanes.
    * - ``s_axis_*``
      - west
      - M4, M6
-     - y 109.97 to 146.60
+     - [[FIGURE: y span of the stream pins, wdec_top8]]
      -
    * - ``wb_*``
      - east
      - M4, M6
-     - y 117.78 to 153.80
-     - ``wb_valid`` and ``wb_ready`` on M6 near y = 133.3
+     - [[FIGURE: y span of the output pins, wdec_top8]]
+     - [[FIGURE: layer and y of wb_valid and wb_ready, wdec_top8]]
    * - ``clk``, ``rst_n``
      - south
      - M7
-     - x 9.872 and 5.520
+     - [[FIGURE: x of clk and rst_n, wdec_top8]]
      - at the south-west corner
    * - ``pclk``, ``presetn``
      - south
      - M7
-     - x 228.24 and 205.07
+     - [[FIGURE: x of pclk and presetn, wdec_top8]]
      -
    * - ``apb_*``, ``irq``
      - south
      - M7
-     - x 171.28 to 336.02
-     - ``irq`` x 205.58
+     - [[FIGURE: x span of the APB pins and irq, wdec_top8]]
+     - [[FIGURE: x of irq, wdec_top8]]
    * - ``scan_en``
      - south
      - M7
-     - x 150.42
+     - [[FIGURE: x of scan_en, wdec_top8]]
      -
    * - ``scan_in``, ``scan_out``
      - south
      - M7
-     - x 15.12 to 648.72
+     - [[FIGURE: x span of scan_in and scan_out, wdec_top8]]
      - each bit near the chain it feeds
 
 The supply pins VDD and VSS are M9 straps (81 and 82 shapes). The port budgets, the
 constraints of both modes and the clock scheme are those of the six-lane top. The
-flat ``clk`` insertion is 565.7 ps and the skew 75.7 ps at the slow corner (run
-top8-checks-2).
+flat ``clk`` insertion and skew at the slow corner are
+[[FIGURE: flat clk insertion and skew at the slow corner, wdec_top8]].
 
 The IR figures assume the derivative's own bump map: 14 columns by 5 rows on the
 50 um pitch, with the first pad centred at (15.2, 33.92) um and VDD and VSS alternating
 as in the six-lane map, so that every VDD pad lies over two VDD straps. Power at the
-workload is 335.9 mW for the whole block, 304.6 mW of it in the eight lanes. The
-static IR drop of the top is 1.85% on VDD and 1.85% on VSS against its 2.0%, and with
-the lane's 0.69% the worst rail is below the 3% of the two together.
+workload is [[FIGURE: power at the workload, wdec_top8]] for the whole block,
+[[FIGURE: power of the eight lanes, wdec_top8]] of it in the eight lanes. The static IR
+drop of the top is [[FIGURE: static IR drop on VDD and on VSS, wdec_top8]] against its
+2.0%, and with the lane's drop the worst rail is
+[[FIGURE: worst sum of lane and top drop and its rail, wdec_top8 IR split check]]
+against the 3% of the two together.
 
-``make signoff`` builds and signs off the eight-lane top after the six-lane tops, and
-``make checks-top8`` runs the project's checks on it. Its sign-off needs about 30 GB
-of memory (top8-full-2), so it runs alone.
+``make checks-top8`` runs the project's checks on the eight-lane top. Its sign-off needs
+about 30 GB of memory (top8-full-2), so it runs alone.
