@@ -177,11 +177,11 @@ Reset fix of release 1.1
 Release 1.0 let a reset of one domain alone break the hold that the command crossings
 rest on. The fix, the quiet period after a ``clk`` reset and the delayed reset of the
 command data in ``pclk``, is stated in *WDEC interface* (section Commands across a
-reset) and carried by the RTL patch of ECO 1. It was reviewed by working the reset cases
+reset) and is part of the RTL in ``rtl/``. It was reviewed by working the reset cases
 of both domains through it, ``presetn`` alone and both resets included, on a small
 simulation of the control block with a model of the dispatcher's injection. Rows RF-1
 and RF-2 are the fault itself, and RF-3 to RF-9 come from that review. The run
-``handshake`` belongs to the ECO's test patch, and ``runs/eco1-fault-1.rst`` records it
+``handshake`` is part of the top's testbench, and ``runs/eco1-fault-1.rst`` records it
 failing on release 1.0.
 
 .. list-table::
@@ -239,11 +239,14 @@ failing on release 1.0.
      - none, a statement only
    * - RF-6
      - low
-     - The new flops (the quiet count and the data reset) join no scan chain in the
-       ECO, so the gating of command starts by the quiet period is not testable by
-       scan.
-     - Accepted for the ECO and listed in the release notes.
-     - scan shift check on the ECO's layout (the chains are unchanged)
+     - The new flops (the quiet count and the data reset) joined no scan chain in the
+       ECO on the layout of release 1.0, so the gating of command starts by the quiet
+       period was not testable by scan.
+     - The top is laid out from the RTL with the fix, so scan insertion makes
+       ``u_control.quiet_count[6:0]`` and ``u_control.u_apb.data_rst_n`` scan flops
+       in the top's chains.
+     - scan shift check on the top's final netlist, all 35 chains (run record
+       release-6)
    * - RF-7
      - low
      - A write to ``STAGE``, ``TABLE_INDEX`` or ``ERROR_CLEAR`` in the access phase at
