@@ -253,7 +253,10 @@ Lane units
 A lane holds two chunk slots. Each slot owns a raw-plane buffer, an exponent buffer
 and a set of table registers (398 bits), so one chunk can be captured while the
 other is decoded. A lane decodes its chunks in header order, even when the later
-chunk's capture ends first.
+chunk's capture ends first. A chunk whose codewords end well before ``LENGTH`` can
+output its last word, and free its slot for the next header, while the exponent fetch
+still reads its stream up to ``LENGTH``. The fetch therefore holds the ``LENGTH`` and
+mode of its chunk from the start of each walk.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +602,9 @@ between two VIA12 of a net passing through the pin, and left M1 wider than the V
 A stage after routing moves each cell named for this in ``flow/eco_cells.tcl`` by the nearest free
 site along its row, takes the wires off its nets, and routes them again, which reaches the pin on
 other M1 tracks. The names hold for one layout: after any change ahead of routing, the layout's
-markers of that rule are read again and the list follows them.
+markers of that rule are read again and the list follows them. ``make signoff`` reads the rule
+alone over the whole GDS of the lane, the top and the eight-lane top (``make lane-aux3``,
+``top-aux3`` and ``top8-aux3``), and fails on any marker.
 
 
 Budgets
@@ -682,7 +687,7 @@ not on the list.
 Physical-only cells without a Liberty view (tap, filler and decap cells) have no
 drive strength and are outside the rule.
 
-Synthesis, each repair step, the clock tree and the ECOs take the complement as
+Synthesis, each repair step and the clock tree take the complement as
 ``dont_use``. A check counts banned instances in each netlist and writes a
 cell-usage report for each level.
 
@@ -770,11 +775,14 @@ six lanes, and is selected by ``+test=NAME``. You run one test with
        overlapping two earlier chunks, overlap inside one lane and overlap across
        columns under backpressure
    * - tables
-     - consecutive chunks on different tables under output backpressure, and a
-       ``clk`` reset during a table load
+     - consecutive chunks on different tables under output backpressure, a ``clk``
+       reset during a table load, and reloads of a table just after a header on it
+       has transferred while a raw chunk holds the stream, which must decode with
+       the old table
    * - errors
      - each kind of malformed packet followed by good traffic, error bits, clear and
-       ``irq``, and back-to-back errors
+       ``irq``, back-to-back errors, and chunks whose ``LENGTH`` runs past their
+       stream, each followed by a chunk in the same slot
    * - resets
      - each reset alone in mid-traffic, and an access in the first cycle after
        each reset ends
@@ -783,6 +791,10 @@ six lanes, and is selected by ``+test=NAME``. You run one test with
    * - model
      - chunks written by the reference model in ``tests/cases``, checked word for
        word
+   * - handshake
+     - each command cut by a reset of either domain alone across its handshake,
+       with assertions that the command data and the snapshot bank hold
+       while the other domain can take them
 
 At six lanes the window of each throughput figure leaves out one chunk per lane at
 each end, and every measured run is held to 99.5%. The bench exempts a run that needs
@@ -791,8 +803,8 @@ each end, and every measured run is held to 99.5%. The bench exempts a run that 
 Eight-lane bench
 ~~~~~~~~~~~~~~~~
 
-``make top8-src`` copies the RTL and the testbench, applies the 1.1 patches and the
-eight-lane patches in ``top8/``, and sets ``NUM_LANES`` to 8. You run one test with
+``make top8-src`` copies the RTL and the testbench, applies the eight-lane patches in
+``top8/``, and sets ``NUM_LANES`` to 8. You run one test with
 ``make top8-sim TEST=NAME SEED=N``, and all runs with the derivative's sign-off bench
 check. The eight-lane bench departs from the six-lane one in the points below, each
 written on ``NUM_LANES``, so the patched bench also passes at six lanes.
@@ -939,13 +951,14 @@ specification and *WDEC interface* hold the built behaviour.
      - The ``clk`` side copies the index when it takes the request, and the
        ``pclk`` side holds the staged table until the requests have fallen.
 
-RTL freeze
-----------
+RTL changes
+-----------
 
-The RTL is frozen at commit 4e85b8e, after the full layout and sign-off pass of both
-levels. Its last change read the lanes' credit and idle bits through eight-entry
-vectors, so that no index passes the six-lane arrays. Later changes to the block
-keep ``rtl/`` as it is: a change asked for as an ECO is a script on the frozen
-design's database, with any RTL or test change as a patch in ``eco/``. The outlines
-at freeze are 155.52 x 103.68 um for the lane and 654.91 x 261.36 um for the top;
-the README gives their areas and utilization with the runs that measured them.
+The RTL and the testbench of the lane and the top are in ``rtl/`` and ``tb/``, and the
+eight-lane top is made from them with the patches in ``top8/``. A change to the block is
+made in these files, and every level is then laid out again from synthesis and signed
+off. The functional ECO that carried the reset handling of *WDEC interface* (section
+Commands across a reset) into the routed layout of release 1.0 (``eco.mk``, ``eco/``,
+``flow/eco1.tcl`` and the scripts it calls) is kept outside the build and CI. It runs at
+commit c8ad5b6 (release 1.2), where the Makefile includes ``eco.mk``. The lane's outline
+is 155.52 x 103.68 um and the top's 654.91 x 261.36 um.
