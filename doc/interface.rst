@@ -529,6 +529,7 @@ Errors are sticky bits in the ``clk`` domain, read in ``ERROR``.
        ``LENGTH``
      - All 32 words delivered. A weight whose codeword ends within the first
        ``LENGTH`` bits follows the decode rule. The other weights are unspecified.
+       Later chunks, in the same slot or any other, are not affected.
 
 The header checks are made in the order of the table, and one header sets only the
 first bit that fails. A header that fails a check and also carries TLAST sets only
@@ -797,8 +798,8 @@ pulse of the minimum width can end before ``STATUS.CLK_RESET`` samples it, so th
 bit need not show the reset. After a reset of ``pclk`` alone the busy bits read 0 by
 the time ``apb_pready`` rises.
 
-Release 1.0 has neither the quiet period nor the held data, so there a busy command
-can take data that is changing (see *WDEC release notes*).
+Releases before 1.1 have neither the quiet period nor the held data, so there a busy
+command can take data that is changing (see *WDEC release notes*).
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
