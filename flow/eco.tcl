@@ -1,9 +1,10 @@
 # Placement ECO on the routed database
 #
 # Moves each cell that flow/eco_cells.tcl names for this level by the nearest free number of sites
-# along its row, takes the wires off every net on its pins, and routes those nets again. A cell is
-# named there when a fault in the routed layout sits at one of its pins and another approach by the
-# router clears it. With no cell named, the stage saves the routed database unchanged.
+# along its row (or by the step given with it), takes the wires off every net on its pins, and
+# routes those nets again. Each net named there loses its wires and is routed again without a move.
+# A cell or net is named there when a fault in the routed layout sits at one of its pins and another
+# approach by the router clears it. With none named, the stage saves the routed database unchanged.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_cells.tcl
@@ -18,6 +19,10 @@ file mkdir $reports
 set names {}
 if {[dict exists $eco_cells $level]} {
     set names [dict get $eco_cells $level]
+}
+set net_names {}
+if {[dict exists $eco_nets $level]} {
+    set net_names [dict get $eco_nets $level]
 }
 
 # Free sites of a row: a move may not overlap any other cell once the fillers are out
@@ -48,10 +53,22 @@ proc row_of {x y} {
 }
 
 set log [open $reports/eco.rpt w]
-if {[llength $names] > 0} {
+if {[llength $names] > 0 || [llength $net_names] > 0} {
     remove_fillers
     global_route -start_incremental
-    foreach name $names {
+    foreach name $net_names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: $level has no net $name"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts $log "net $name routed again in place"
+    }
+    foreach entry $names {
+        lassign $entry name step_asked
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             error "ECO: $level has no cell $name"
@@ -62,7 +79,11 @@ if {[llength $names] > 0} {
         set row_box [$row getBBox]
         set width [[$inst getMaster] getWidth]
         set moved 0
-        foreach step {1 -1 2 -2 3 -3 4 -4} {
+        set steps {1 -1 2 -2 3 -3 4 -4}
+        if {$step_asked ne ""} {
+            set steps [list $step_asked]
+        }
+        foreach step $steps {
             set nx [expr {$x + $step * $site}]
             if {$nx < [$row_box xMin] || $nx + $width > [$row_box xMax]} {
                 continue
@@ -74,7 +95,7 @@ if {[llength $names] > 0} {
             }
         }
         if {$moved == 0} {
-            error "ECO: no free site within four of $name"
+            error "ECO: no free site for $name at steps $steps"
         }
         set nets {}
         foreach iterm [$inst getITerms] {
@@ -99,7 +120,7 @@ if {[llength $names] > 0} {
     global_connect
     check_placement -verbose
 } else {
-    puts $log "no cell named for $level: the routed database is saved unchanged"
+    puts $log "no cell or net named for $level: the routed database is saved unchanged"
 }
 close $log
 

@@ -1,12 +1,21 @@
-# Cells that the placement ECO stage moves, by level
+# Cells and nets that the placement ECO stage changes, by level
 #
-# Each is an OR2x2 where the detailed router crossed the short horizontal stub of pin B with an M1
+# Each marks an OR2x2 where the detailed router crossed the short horizontal stub of pin B with an M1
 # wire between two VIA12 on the net, over the cell's own V0. M1 then covers the V0 on no two opposite
 # sides only, which the sign-off deck's rule V0.M1.AUX.3 forbids. Moving the cell by a site puts the
-# pin on other M1 tracks, and the router reaches it another way. The list was read from the markers
-# of that rule in the routed layout of each level, and holds for that layout only: a changed layout
-# needs its markers read again.
+# pin on other M1 tracks, and the router reaches it another way. Where a move leaves a net of the
+# cell open, because that net has many pins and cannot be routed again from scratch among fixed
+# wires, only the net on pin B is routed again in place. A cell may be given with the one step to
+# move it by, as {name step}. The lists were read from the markers of that rule in the routed layout
+# of each level, and hold for that layout only: a changed layout needs its markers read again.
 set eco_cells {
-    wdec_lane {_39412_}
+    wdec_lane {}
+    wdec_top {}
+}
+
+# Nets routed again in place: the lane's OR2x2 _39412_ has pin B on net3047, and a move left its
+# pin A net (65 pins) open
+set eco_nets {
+    wdec_lane {net3047}
     wdec_top {}
 }
