@@ -57,3 +57,8 @@ release-5,wdec_lane,sign-off,0.0,0.0,7.1,-,0,5907,35026,46.9,runs/release-5.rst
 release-5,wdec_top,sign-off,0.0,0.0,3.4,-,0,5429,38013,-,runs/release-5.rst
 release-5,wdec_top_eco1,sign-off,0.0,0.0,3.4,-,0,5437,-,-,runs/release-5.rst
 release-5,wdec_top8,sign-off,0.0,0.0,4.6,-,0,7581,57817,-,runs/release-5.rst
+release-6,wdec_lane,sign-off,0.0,0.0,8.0,-,0,5926,35503,47.1,runs/release-6.rst
+release-6,wdec_top,sign-off,0.0,0.0,2.9,-,0,5222,34707,-,runs/release-6.rst
+release-6,wdec_top8,sign-off,0.0,0.0,5.4,-,0,7557,57788,-,runs/release-6.rst
+release-6,wdec_top,flat timing,0.0,0.0,6.1,-,-,-,-,-,runs/release-6.rst
+release-6,wdec_top8,flat timing,-16.8,-24.6,6.1,-,-,-,-,-,runs/release-6.rst

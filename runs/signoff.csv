@@ -10,18 +10,18 @@ wdec_lane,bench_throughput_pct,101.5
 wdec_lane,bench_uniform3_throughput_pct,100
 wdec_lane,bench_uniform5_throughput_pct,100
 wdec_lane,bench_uniform7_throughput_pct,100
-wdec_lane,cell_area_um2,5907.29
+wdec_lane,cell_area_um2,5925.75
 wdec_lane,core_area_um2,15023.2
 wdec_lane,die_area_um2,16124.3
 wdec_lane,excepted_endpoints,0
 wdec_lane,exceptions,2
-wdec_lane,hold_slack_ns,0.007135
+wdec_lane,hold_slack_ns,0.008014
 wdec_lane,period_ns,0.909
-wdec_lane,power_mw,38.0727
-wdec_lane,setup_slack_ns,0.049292
-wdec_lane,synth_cells,29089
-wdec_lane,timed_endpoints,33754
-wdec_lane,wire_length_um,276981
+wdec_lane,power_mw,37.7974
+wdec_lane,setup_slack_ns,0.042545
+wdec_lane,synth_cells,29179
+wdec_lane,timed_endpoints,33810
+wdec_lane,wire_length_um,271710
 wdec_top,bench_cycles,4860
 wdec_top,bench_escapes_per_chunk,80
 wdec_top,bench_escapes_throughput_pct,130.39
@@ -33,19 +33,19 @@ wdec_top,bench_throughput_pct,101.5
 wdec_top,bench_uniform3_throughput_pct,100
 wdec_top,bench_uniform5_throughput_pct,100
 wdec_top,bench_uniform7_throughput_pct,100
-wdec_top,cell_area_um2,5428.57
+wdec_top,cell_area_um2,5222.16
 wdec_top,core_area_um2,167228
 wdec_top,die_area_um2,171168
 wdec_top,excepted_endpoints,2596
 wdec_top,exceptions,14
-wdec_top,hold_slack_ns,0.003395
+wdec_top,hold_slack_ns,0.002868
 wdec_top,max_delays_ns,0.909
 wdec_top,period_ns,0.909
-wdec_top,power_mw,246.043
-wdec_top,setup_slack_ns,0.032526
-wdec_top,synth_cells,20083
-wdec_top,timed_endpoints,37344
-wdec_top,wire_length_um,874558
+wdec_top,power_mw,243.944
+wdec_top,setup_slack_ns,0.040818
+wdec_top,synth_cells,20229
+wdec_top,timed_endpoints,37388
+wdec_top,wire_length_um,855214
 wdec_top8,bench_cycles,5410
 wdec_top8,bench_escapes_per_chunk,80
 wdec_top8,bench_escapes_throughput_bound_pct,99.5
@@ -64,40 +64,16 @@ wdec_top8,bench_uniform5_throughput_bound_pct,99.5
 wdec_top8,bench_uniform5_throughput_pct,100
 wdec_top8,bench_uniform7_throughput_bound_pct,99.5
 wdec_top8,bench_uniform7_throughput_pct,100
-wdec_top8,cell_area_um2,7581.22
+wdec_top8,cell_area_um2,7556.61
 wdec_top8,core_area_um2,178274
 wdec_top8,die_area_um2,182354
 wdec_top8,excepted_endpoints,2596
 wdec_top8,exceptions,14
-wdec_top8,hold_slack_ns,0.004571
+wdec_top8,hold_slack_ns,0.005413
 wdec_top8,max_delays_ns,0.909
 wdec_top8,period_ns,0.909
-wdec_top8,power_mw,335.899
-wdec_top8,setup_slack_ns,0.05163
-wdec_top8,synth_cells,23959
-wdec_top8,timed_endpoints,44708
-wdec_top8,wire_length_um,1.24431e+06
-wdec_top_eco1,bench_cycles,4860
-wdec_top_eco1,bench_escapes_per_chunk,80
-wdec_top_eco1,bench_escapes_throughput_pct,130.39
-wdec_top_eco1,bench_raw_throughput_pct,100
-wdec_top_eco1,bench_sizes_throughput_pct,99.9
-wdec_top_eco1,bench_steady_end_ns,3859
-wdec_top_eco1,bench_steady_start_ns,1529
-wdec_top_eco1,bench_throughput_pct,101.5
-wdec_top_eco1,bench_uniform3_throughput_pct,100
-wdec_top_eco1,bench_uniform5_throughput_pct,100
-wdec_top_eco1,bench_uniform7_throughput_pct,100
-wdec_top_eco1,cell_area_um2,5436.84
-wdec_top_eco1,core_area_um2,167228
-wdec_top_eco1,die_area_um2,171168
-wdec_top_eco1,excepted_endpoints,2596
-wdec_top_eco1,exceptions,14
-wdec_top_eco1,hold_slack_ns,0.003159
-wdec_top_eco1,max_delays_ns,0.909
-wdec_top_eco1,period_ns,0.909
-wdec_top_eco1,power_mw,246.07
-wdec_top_eco1,setup_slack_ns,0.03056
-wdec_top_eco1,synth_cells,20147
-wdec_top_eco1,timed_endpoints,37360
-wdec_top_eco1,wire_length_um,877362
+wdec_top8,power_mw,333.458
+wdec_top8,setup_slack_ns,0.013225
+wdec_top8,synth_cells,23934
+wdec_top8,timed_endpoints,44720
+wdec_top8,wire_length_um,1.23683e+06
