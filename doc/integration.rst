@@ -52,7 +52,7 @@ rebuild the top.
        port
 
 The cell-usage reports of the release are kept in
-[[FIGURE: cell-usage report files under runs/, wdec_lane and wdec_top]].
+``runs/cells-wdec_lane.rpt``, ``runs/cells-wdec_top.rpt`` and ``runs/cells-wdec_top8.rpt``, written by ``scripts/cell_usage.py`` in release-6.
 
 
 Instantiation
@@ -188,8 +188,7 @@ the pin's own layer. Inside the block the layers are used as follows.
      - Power only: the block's mesh, with the supply pins on M9. Keep chip signals off
        them over the block.
 
-The top's own wiring uses [[FIGURE: wire length on each of M1 to M7, wdec_top]], and
-none on M8 or M9.
+The top's own wiring uses M1 to M7, most of it on M4, M2 and M6, and none of M8 or M9.
 
 
 Pins
@@ -211,37 +210,37 @@ order along the edge. ``<level>_pins.csv`` gives every pin's position and layer.
    * - ``s_axis_*``
      - west
      - M4, M6
-     - [[FIGURE: y span of the stream pins, wdec_top]]
-     - [[FIGURE: bits of s_axis_tdata on M4 and on M6, wdec_top]]
+     - y 108.56 to 144.30
+     - ``tdata`` 294 bits on M4 and 218 on M6
    * - ``wb_*``
      - east
      - M4, M6
-     - [[FIGURE: y span of the output pins, wdec_top]]
-     - [[FIGURE: layer and y of wb_valid and wb_ready, wdec_top]]
+     - y 113.87 to 150.16
+     - ``wb_valid`` on M4 at y = 121.45, ``wb_ready`` on M6 at y = 121.36
    * - ``clk``, ``rst_n``
      - south
      - M7
-     - [[FIGURE: x of clk and rst_n, wdec_top]]
+     - x 9.744 and 9.872
      - at the south-west corner
    * - ``pclk``, ``presetn``
      - south
      - M7
-     - [[FIGURE: x of pclk and presetn, wdec_top]]
+     - x 191.38 and 230.42
      -
    * - ``apb_*``, ``irq``
      - south
      - M7
-     - [[FIGURE: x span of the APB pins and irq, wdec_top]]
-     - [[FIGURE: x spans of apb_prdata and apb_pwdata and x of irq, wdec_top]]
+     - x 164.75 to 490.13
+     - ``apb_prdata`` x 233.5 to 239.1, ``apb_pwdata`` x 207.4 to 240.0, ``irq`` x 213.39
    * - ``scan_en``
      - south
      - M7
-     - [[FIGURE: x of scan_en, wdec_top]]
+     - x 170.90
      -
    * - ``scan_in``, ``scan_out``
      - south
      - M7
-     - [[FIGURE: x span of scan_in and scan_out, wdec_top]]
+     - x 15.12 to 551.57
      - each bit near the chain it feeds
 
 The supply pins VDD and VSS are M9 straps (78 and 79 shapes) across the block.
@@ -306,9 +305,9 @@ capacitances in fF, the units of the kit's Liberty.
 =========  ==============================================================================
 Level      Reference pins
 =========  ==============================================================================
-wdec_top   ``clk``: [[FIGURE: clk reference pin, wdec_top]],
-           ``pclk``: [[FIGURE: pclk reference pin, wdec_top]]
-wdec_lane  ``clk``: [[FIGURE: clk reference pin, wdec_lane]]
+wdec_top   ``clk``: ``u_merge.g_column[2].u_stage.out_data[161]$_DFF_P_/CLK``,
+           ``pclk``: ``u_control.u_apb.prdata[9]$_DFFE_PP_/CLK``
+wdec_lane  ``clk``: ``u_decode.u_windows.pair_code[36]$_DFF_P_/CLK``
 =========  ==============================================================================
 
 Sign-off picks the reference pin at each corner on its own, so at the fast corner its pin
@@ -317,7 +316,7 @@ reads it in a fresh session with nothing but the view netlist, the slow-corner S
 kit's slow Liberty and, at the top, the lane's slow view. It fails on any error, warning
 or unresolved name, and times one input budget into a register. On the release layout
 the ``func`` view of the top timed
-[[FIGURE: input, its register and setup slack at the slow corner in the SDC view check, wdec_top func view]].
+``s_axis_tdata[37]`` to ``u_in_skid.head_data[37]`` with +39.0 ps of setup slack at the slow corner.
 
 The Liberty views time every arc from the ``clk`` or ``pclk`` port, so they contain the
 block's insertion delay. Use them for the chip's timing, and the SDC views to see how the
@@ -343,21 +342,22 @@ registers and SRAM clock pins.
      - Fast corner
      - Mean arrival, slow / typical / fast
    * - ``clk``
-     - [[FIGURE: clk sink pins, wdec_top flat]]
-     - [[FIGURE: clk insertion range and skew at the slow corner, wdec_top flat]]
-     - [[FIGURE: clk insertion range and skew at the fast corner, wdec_top flat]]
-     - [[FIGURE: clk mean arrival at the slow, typical and fast corners, wdec_top]]
+     - 54,414
+     - 420.2 to 522.4 ps, skew 102.2 ps
+     - 262.7 to 331.2 ps, skew 68.5 ps
+     - 522.2 / 402.4 / 334.4 ps
    * - ``pclk``
-     - [[FIGURE: pclk sink pins, wdec_top flat]]
-     - [[FIGURE: pclk insertion range and skew at the slow corner, wdec_top flat]]
-     - [[FIGURE: pclk insertion range and skew at the fast corner, wdec_top flat]]
-     - [[FIGURE: pclk mean arrival at the slow, typical and fast corners, wdec_top]]
+     - 702
+     - 188.4 to 196.8 ps, skew 8.3 ps
+     - 110.8 to 117.5 ps, skew 6.7 ps
+     - 191.2 / 141.5 / 114.5 ps
 
 The mean arrival is the one that the port budgets count from, as the sign-off command
 measured it at the top's registers. Balance the chip's clock tree so that the
 registers on the other side of each port see their clock at the block's mean arrival.
 The limits are 595 ps of insertion and 100 ps of skew over the whole block at the slow
-corner.
+corner. The skew above misses its limit by 2.2 ps, and that of the eight-lane top by 7.5 ps
+(*WDEC release notes*, section Open in 1.3).
 
 
 Resets
@@ -438,22 +438,22 @@ shift rate.
    * - ``5k + j``: chain ``j`` of lane ``k``
      - ``clk``
      - 30
-     - [[FIGURE: flops per lane chain, wdec_lane]]
+     - 1,588
    * - 30 to 33: the top's chains
      - ``clk``
      - 4
-     - [[FIGURE: flops per clk chain of the top, wdec_top]]
+     - 1,684
    * - 34: the top's chain
      - ``pclk``
      - 1
-     - [[FIGURE: flops in the pclk chain, wdec_top]]
+     - 678
 
 The 35 chains are stitched by location after placement, and the final netlist holds the
 stitched order. Every flop but those of the synchronizers is a scan flop, so the
 chains also hold the quiet count (``u_control.quiet_count``) and the delayed data reset
 (``u_control.u_apb.data_rst_n``) of *WDEC interface* (section Commands across a reset).
 A full load takes
-[[FIGURE: shift cycles of a full load and its time at 100 MHz, wdec_top]].
+1,684 shift cycles (16.8 us at 100 MHz).
 The project's scan check shifts a pattern through every chain of the final netlists of
 both levels.
 
@@ -477,25 +477,25 @@ outside the block's budget.
      - Sign-off
      - Limit
    * - Power at the workload, whole block
-     - [[FIGURE: power at the workload, wdec_top]]
+     - 243.9 mW
      -
    * - Power of one lane
-     - [[FIGURE: power at the workload, wdec_lane]]
+     - 37.80 mW
      -
    * - Static IR drop in the lane
-     - [[FIGURE: static IR drop, wdec_lane]]
+     - 0.69%
      - 1.0%
    * - Static IR drop in the top, VDD / VSS
-     - [[FIGURE: static IR drop on VDD and on VSS, wdec_top]]
+     - 1.84% / 1.86%
      - 2.0%
    * - Worst sum of lane and top, one rail
-     - [[FIGURE: worst sum of lane and top drop and its rail, IR split check]]
+     - 2.54% (VSS)
      - 3%
 
 The power is taken at the typical corner over the sign-off workload
-([[FIGURE: simulated time of the sign-off workload, wdec_top]]). Of the whole block's
-power, the six lanes take [[FIGURE: power of the six lanes, wdec_top]] and the top's own
-logic [[FIGURE: power of the top's own logic and of its clock tree, wdec_top]].
+(4,422.7 ns of simulated traffic). Of the whole block's
+power, the six lanes take 226.8 mW and the top's own
+logic 17.2 mW, 2.8 mW of it in the clock tree.
 
 Sign-off counts each SRAM at the power of its Liberty view at the workload's activity and
 adds the 3 mW for each SRAM that the limits set (``power.macro_mw``). The lane's IR check
@@ -509,20 +509,20 @@ draws the same power at each SRAM. One lane's power splits as follows.
      - Power
      - Share
    * - Five SRAMs, Liberty power at the workload
-     - [[FIGURE: Liberty power of the five SRAMs at the workload, wdec_lane]]
-     - [[FIGURE: share of the lane's power, wdec_lane]]
+     - 15.46 mW
+     - 40.9%
    * - Five SRAMs, 3 mW each added by the limits
      - 15.00 mW
-     - [[FIGURE: share of the lane's power, wdec_lane]]
+     - 39.7%
    * - Lane logic
-     - [[FIGURE: power of the lane's logic, its clock tree, registers and other cells, wdec_lane]]
-     - [[FIGURE: share of the lane's power, wdec_lane]]
+     - 7.34 mW (clock tree 2.07, registers 3.10, other cells 2.17 mW)
+     - 19.4%
    * - Whole lane
-     - [[FIGURE: power at the workload, wdec_lane]]
+     - 37.80 mW
      - 100%
 
 The top counts each lane at the power of the lane's own sign-off, so across the block the
-30 SRAMs count [[FIGURE: power of the 30 SRAMs, wdec_top]], 90.0 mW of it from the 3 mW
+30 SRAMs count 182.8 mW, 90.0 mW of it from the 3 mW
 added for each.
 
 
@@ -633,52 +633,52 @@ wide. There are no spine ends beyond the lanes.
    * - ``s_axis_*``
      - west
      - M4, M6
-     - [[FIGURE: y span of the stream pins, wdec_top8]]
+     - y 109.46 to 146.70
      -
    * - ``wb_*``
      - east
      - M4, M6
-     - [[FIGURE: y span of the output pins, wdec_top8]]
-     - [[FIGURE: layer and y of wb_valid and wb_ready, wdec_top8]]
+     - y 117.26 to 153.49
+     - ``wb_valid`` on M4 at y = 136.33, ``wb_ready`` on M6 at y = 136.59
    * - ``clk``, ``rst_n``
      - south
      - M7
-     - [[FIGURE: x of clk and rst_n, wdec_top8]]
+     - x 9.872 and 5.648
      - at the south-west corner
    * - ``pclk``, ``presetn``
      - south
      - M7
-     - [[FIGURE: x of pclk and presetn, wdec_top8]]
+     - x 218.00 and 180.24
      -
    * - ``apb_*``, ``irq``
      - south
      - M7
-     - [[FIGURE: x span of the APB pins and irq, wdec_top8]]
-     - [[FIGURE: x of irq, wdec_top8]]
+     - x 171.28 to 335.63
+     - ``irq`` x 307.34
    * - ``scan_en``
      - south
      - M7
-     - [[FIGURE: x of scan_en, wdec_top8]]
+     - x 150.42
      -
    * - ``scan_in``, ``scan_out``
      - south
      - M7
-     - [[FIGURE: x span of scan_in and scan_out, wdec_top8]]
+     - x 15.12 to 648.72
      - each bit near the chain it feeds
 
 The supply pins VDD and VSS are M9 straps (81 and 82 shapes). The port budgets, the
 constraints of both modes and the clock scheme are those of the six-lane top. The
 flat ``clk`` insertion and skew at the slow corner are
-[[FIGURE: flat clk insertion and skew at the slow corner, wdec_top8]].
+578.5 ps and 107.5 ps.
 
 The IR figures assume the derivative's own bump map: 14 columns by 5 rows on the
 50 um pitch, with the first pad centred at (15.2, 33.92) um and VDD and VSS alternating
 as in the six-lane map, so that every VDD pad lies over two VDD straps. Power at the
-workload is [[FIGURE: power at the workload, wdec_top8]] for the whole block,
-[[FIGURE: power of the eight lanes, wdec_top8]] of it in the eight lanes. The static IR
-drop of the top is [[FIGURE: static IR drop on VDD and on VSS, wdec_top8]] against its
+workload is 333.5 mW for the whole block,
+302.4 mW of it in the eight lanes. The static IR
+drop of the top is 1.84% on VDD and on VSS against its
 2.0%, and with the lane's drop the worst rail is
-[[FIGURE: worst sum of lane and top drop and its rail, wdec_top8 IR split check]]
+2.54% (VDD)
 against the 3% of the two together.
 
 ``make checks-top8`` runs the project's checks on the eight-lane top. Its sign-off needs

@@ -2,6 +2,101 @@
 WDEC release notes
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 mends two decode faults that gave wrong weights with no error, and lays out every
+level anew from ``rtl/``, which now holds the reset fix of release 1.1. Release 1.3 of WDEC is
+commit fc13f5a, tagged ``v1.3``. It is not signed off, because the project's flat timing check
+fails at both tops (see `Open in 1.3`_). The hand-off top is ``wdec_top`` again, with its
+views in ``build/wdec_top/views/`` from ``make views``, and the eight-lane top ``wdec_top8``
+keeps its views in ``build/wdec_top8/views/``.
+
+What 1.3 changes
+~~~~~~~~~~~~~~~~
+
+* The LENGTH_MISMATCH fault, open in 1.0 to 1.2 and fixed in 1.3. A Huffman chunk whose 1,024th
+  codeword ended far below its LENGTH let the exponent fetch run on after its last word, and the
+  next header in its slot moved the end of that walk, so the next chunk could start from a
+  partly captured buffer. Its words were wrong, and a chunk that was then dropped for
+  LATE_TLAST could already have delivered words. The fetch holds each walk's LENGTH and mode
+  from its start.
+* The table-load fault, open in 1.0 to 1.2 and fixed in 1.3. A header that transferred at the
+  port before a ``TABLE_LOAD`` write, but still waited in the input buffer behind a beat without
+  a beat credit, took the new table. The dispatcher injects the TABLE beat only after the beats
+  that stood in the input buffer when the load reached ``clk`` (*WDEC interface*, section
+  Commands).
+* The testbench's tables run goes on with the reload sequence and its errors run with the
+  mismatch sequence. Both fail on 1.2's RTL and pass on 1.3's, and a word that leaves before
+  its chunk's last beat now fails the bench (``runs/verif-6.rst``).
+* The reset fix of 1.1 is part of ``rtl/`` and ``tb/``. The top is synthesized and laid out from
+  them, so its quiet count and data reset are scan flip-flops in its chains (RF-6 no longer
+  applies). The ECO's files stay in the tree outside the build and CI, and run at commit
+  c8ad5b6.
+* Rule V0.M1.AUX.3 is read over the whole GDS of every level in ``make signoff``. The
+  placement ECO stage can route a net again in place, which clears the new lane layout's one
+  marker.
+* The eight-lane top's routed repair prices every net exactly.
+* The documents state that every header is sent with a credit, the reset cycle figures for
+  either lane count, the edge at which an access completes after ``presetn``, and the order of a
+  table load and headers at the ports.
+
+Figures
+~~~~~~~
+
+The figures come from the sign-off run release-6 of commit fc13f5a (``runs/release-6.rst``).
+
+==============================================  ==================  ==================
+Figure                                          1.3 top             1.3 eight-lane top
+==============================================  ==================  ==================
+Setup / hold, sign-off                          +40.8 / +2.9 ps     +13.2 / +5.4 ps
+Flat setup / hold, func                         +1.2 / +6.1 ps      -16.8 / +6.1 ps
+Flat ``clk`` insertion / skew                   522.4 / 102.2 ps    578.5 / 107.5 ps
+Static IR drop, top                             1.86%               1.84%
+Power at the workload (E)                       243.9 mW            333.5 mW
+Cell area                                       5,222.2 um2         7,556.6 um2
+Throughput, workload                            101.5%              101.39%
+==============================================  ==================  ==================
+
+The lane signs off at +42.5 ps setup and +8.0 ps hold with 37.80 mW.
+
+Open in 1.3
+~~~~~~~~~~~
+
+* The project's flat timing check fails at both tops. The whole block's ``clk`` skew at the
+  slow corner is 102.2 ps at the top and 107.5 ps at the eight-lane top, against 100 ps. The lane
+  clocks its SRAMs from tree nets one or two levels from the root, about 90 ps before its last
+  registers, and the tops' own registers are clocked last. At the eight-lane top, three outputs
+  miss their budget counted from the block's mean clock arrival, ``scan_out[42]`` by 16.8 ps,
+  ``scan_out[31]`` by 4.1 ps and ``s_axis_credit`` by 3.6 ps. Both misses are on
+  ``signoff/pending``.
+* The record rows of the two tops were written by release-6 but not compared in a ``--release``
+  run. The lane's was, and passed.
+* Hold at the top's fast corner is met by 2.9 ps in sign-off.
+* ECO 1's files stay in the tree for commit c8ad5b6. Its configuration holds the change bounds
+  set from its patch before its first layout (234 cells added, 770 nets rerouted), which its
+  released layout misses (269 and 832).
+* The items of 1.2, 1.1 and 1.0 below hold unless this section changes them. RF-6 no longer
+  applies, and the top's V0.M1.AUX.3 read covers the whole GDS of every level.
+
+Sign-off of 1.3
+~~~~~~~~~~~~~~~
+
+The sign-off run release-6 ran ``make signoff THREADS=6 SIGNOFF_CORES=7 SIGNOFF_ARGS=--record``
+in a clean clone of commit fc13f5a beside the locked limits, with an empty build folder and an
+empty ``HOME`` (``runs/release-6.rst``). It built all three levels, found no V0.M1.AUX.3 marker in
+any whole GDS, signed them off and wrote their rows of ``runs/signoff.csv``, and ended with
+status 2 after 161.7 minutes because of the flat timing check::
+
+    SIGNOFF PASS wdec_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wdec_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS wdec_top8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks passed 13 of 14 on the lane and the top, and 8 of 9 on the eight-lane top.
+The sign-off command does not take ``--release`` with ``--record``. ``signoff run
+signoff/wdec_lane.toml --release`` on the same build then compared the lane's row and passed
+(SIGNOFF PASS wdec_lane: 29 passed).
+
 Release 1.2
 -----------
 
@@ -53,6 +148,9 @@ Throughput, workload                            101.5%              101.39%
 Open in 1.2
 ~~~~~~~~~~~
 
+* Two decode faults, which 1.1 and 1.0 have too, are fixed in 1.3: a LENGTH_MISMATCH chunk can
+  corrupt the next chunk of its slot, and a header sent before a ``TABLE_LOAD`` write can take
+  the new table.
 * The dispatcher is not at the spine's west end, as the plan puts it. The three kinds of region
   that held it there failed at the clock tree or at the global route, and it is placed by timing
   in the second column's stretch (ER-5).
@@ -108,6 +206,9 @@ What 1.1 changes
   released drivers), 206 removed, none moved or resized, and 832 nets rerouted. The
   released top's pins, pin order, outline, ports, placement and clock tree are kept apart from
   the patched cells (``runs/eco1-2.rst``). The new registers join no scan chain.
+* The ECO misses the change bounds that were set from its patch before its first layout run,
+  at most 234 cells added and 770 nets rerouted. They were raised to 329 and 920 after that
+  layout, and the goals check of 1.1 and 1.2 passed against the raised bounds only.
 * The testbench checks the outcomes that *WDEC interface* states where two requests meet
   (``runs/verif-3.rst``).
 * The SDC views are written from the final layout with every reference pin named, and each is
@@ -128,6 +229,11 @@ the project's checks on both tops (14 of 14, and 8 of 8 on the ECO's top)::
     SIGNOFF PASS wdec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS wdec_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO's record row, which the record check of release-4 and release-5 compared, was written
+by the sign-off of the eco1-2 layout with a 0.4 um release margin, which failed its goals, and not
+by a run on the released layout (0.2 um margin). The two layouts' figures lie within the check's
+2%, which is why it passed.
 
 Commit 8ee1637 differs from 40fc103 in records, in ``make signoff``, which now signs off the two
 tops one after the other (commit 06707b4), in ``make views``, which also builds the ECO's views
