@@ -80,26 +80,70 @@ proc ungated {net} {
     return 0
 }
 
-# Give each SRAM clock pin a buffer of its own beside the pin, fed from the net that feeds the nearest
-# ungated leaf buffer, so that the macro is clocked with the registers around it. A plain connection
-# to a leaf net puts 25 fF at the end of a long wire.
+# Whether a leaf buffer clocks registers itself: no pin on its output is a clock gate's or a tree
+# buffer's
+proc clocks_registers {leaf} {
+    set sinks 0
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $leaf} {
+            continue
+        }
+        if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_* [$inst getName]]} {
+            return 0
+        }
+        incr sinks
+    }
+    return [expr {$sinks > 0}]
+}
+
+# Give each SRAM clock pin a buffer of its own beside the pin, fed from the net at the input of the
+# nearest ungated leaf buffer that clocks registers and whose input the clock reaches within
+# $sram_feed_window ps of the median of all such leaf buffers, so that the macro is clocked with the
+# registers. The nearest leaf buffer alone may stand early in the tree, ahead of a clock gate's branch,
+# or late, behind another leaf buffer. A plain connection to a leaf net puts 25 fF at the end of a
+# long wire. The clock's arrivals are estimated from the placement.
+set sram_feed_window 10
+if {[llength $sram_pins]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
-set leaf_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_leaf_*]
+set feed_arrivals {}
+foreach inst [expr {[llength $sram_pins] ? [$block getInsts] : {}}] {
+    set name [$inst getName]
+    if {[string match clkbuf_leaf_* $name] && [ungated [[$inst findITerm A] getNet]] && [clocks_registers $inst]} {
+        set arrival [get_property [get_pins $name/A] arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            dict set feed_arrivals $name $arrival
+        }
+    }
+}
+if {![dict size $feed_arrivals] && [llength $sram_pins]} {
+    error "no timed leaf buffer that clocks registers"
+}
+if {[dict size $feed_arrivals]} {
+    set sorted [lsort -real [dict values $feed_arrivals]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    puts [format "Clock tree: %d leaf buffers clock registers, input arrival %.1f to %.1f ps, median %.1f ps" \
+        [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $median]
+}
 foreach inst $sram_pins {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
     set nearest ""
-    foreach name $leaf_buffers {
-        set leaf [$block findInst $name]
-        if {![ungated [[$leaf findITerm A] getNet]]} {
+    dict for {name arrival} $feed_arrivals {
+        if {abs($arrival - $median) > $sram_feed_window} {
             continue
         }
+        set leaf [$block findInst $name]
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $best} {
             set nearest $leaf
             set best $distance
+            set feed_arrival $arrival
         }
     }
     if {$nearest eq ""} {
@@ -118,7 +162,8 @@ foreach inst $sram_pins {
     set x [expr {$side < 0 ? [$box xMin] - round(($macro_halo + 1) * $dbu) : [$box xMax] + round(($macro_halo + 0.5) * $dbu)}]
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "Clock tree: %s on %s from %s, %.1f um away" [$inst getName] [$buffer getName] [$feed getName] [expr {$best / double($dbu)}]]
+    puts [format "Clock tree: %s on %s from %s, %.1f um away, reached at %.1f ps" [$inst getName] [$buffer getName] \
+        [$feed getName] [expr {$best / double($dbu)}] $feed_arrival]
 }
 detailed_placement
 

@@ -13,9 +13,8 @@ set eco_cells {
     wdec_top {}
 }
 
-# Nets routed again in place: the lane's OR2x2 _39412_ has pin B on net3047, and a move left its
-# pin A net (65 pins) open
+# Nets routed again in place
 set eco_nets {
-    wdec_lane {net3047}
+    wdec_lane {}
     wdec_top {}
 }

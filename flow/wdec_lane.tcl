@@ -54,7 +54,10 @@ set clock_max_skew 30
 set clock_trunk_port clk
 set clock_trunk_layers ""
 set clock_trunk_levels 0
-set sram_clock_buffer BUFx4f_ASAP7_75t_L
+# Each SRAM's clock pin has a buffer of its own. The pin takes 25 fF, where a BUFx4f gave 82 ps of
+# slew and 55 ps of delay, about 30 ps more than a leaf buffer with its registers, which made the SRAMs
+# the lane's latest clock pins (clock-1).
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Timing repair after the tree
 # Flat timing of the top sees hold inside a lane up to 6 ps worse than the lane alone.
