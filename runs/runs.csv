@@ -62,3 +62,5 @@ release-6,wdec_top,sign-off,0.0,0.0,2.9,-,0,5222,34707,-,runs/release-6.rst
 release-6,wdec_top8,sign-off,0.0,0.0,5.4,-,0,7557,57788,-,runs/release-6.rst
 release-6,wdec_top,flat timing,0.0,0.0,6.1,-,-,-,-,-,runs/release-6.rst
 release-6,wdec_top8,flat timing,-16.8,-24.6,6.1,-,-,-,-,-,runs/release-6.rst
+clock-1,wdec_top,flat timing,22.1,0.0,6.2,-,-,-,-,-,runs/clock-1.rst
+clock-1,wdec_top8,flat timing,5.1,0.0,6.2,-,-,-,-,-,runs/clock-1.rst
