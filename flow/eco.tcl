@@ -4,7 +4,8 @@
 # along its row (or by the step given with it), takes the wires off every net on its pins, and
 # routes those nets again. Each net named there loses its wires and is routed again without a move.
 # A cell or net is named there when a fault in the routed layout sits at one of its pins and another
-# approach by the router clears it. With none named, the stage saves the routed database unchanged.
+# approach by the router clears it. Where a hold margin is named for the level, hold is repaired once
+# more on the extracted wires. With nothing named, the stage saves the routed database unchanged.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_cells.tcl
@@ -121,6 +122,24 @@ if {[llength $names] > 0 || [llength $net_names] > 0} {
     check_placement -verbose
 } else {
     puts $log "no cell or net named for $level: the routed database is saved unchanged"
+}
+
+# Repair hold again on the extracted wires where the level asks for a wider margin
+if {[dict exists $eco_hold_margin $level]} {
+    remove_fillers
+    set hold_margin [dict get $eco_hold_margin $level]
+
+    # Route once with the level's layers first, since the repair's own routing keeps the last settings
+    detailed_route -output_drc $reports/eco_drc.rpt \
+        -bottom_routing_layer $route_bottom_layer \
+        -top_routing_layer [lindex [split $signal_layers -] 1] \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+    repair_routed
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    puts $log "hold repaired on the extracted wires to a margin of $hold_margin ps"
 }
 close $log
 

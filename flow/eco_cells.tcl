@@ -18,3 +18,11 @@ set eco_nets {
     wdec_lane {}
     wdec_top {}
 }
+
+# Hold margin of one more repair on the extracted wires of the routed top. Sign-off read three scan
+# hops from the first merge stage into the input skid buffer 1.2 ps short of hold at the fast corner,
+# where the flow's extraction gave every hold end of the top at least 6.2 ps (release-7), so the repair
+# aims 3 ps past the flow's margin.
+set eco_hold_margin {
+    wdec_top 9
+}
