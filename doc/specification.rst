@@ -585,6 +585,15 @@ port, so the insertion delay does not eat into them. The port registers must sta
 within the sign-off skew window of that mean. SRAM clock pins may be clocked early to
 save hold buffers. Clock cells use LVT or SLVT with integer drives.
 
+In the lane, each SRAM clock pin (25 fF) has a BUFx12f of its own beside it. The buffer is fed
+from the input net of the nearest leaf buffer that clocks flip-flops, behind no clock gate, and
+whose input the clock reaches within 10 ps of the median of all such leaf buffers, so the SRAMs
+are clocked with the lane's flip-flops. The lane's timing view gives the latest of its clock pins
+as its ``max_clock_tree_path``, and the top's tree balances its own registers to the lane pin's
+arrival plus that delay, so a late SRAM would make the top's registers the block's latest. At the
+slow corner the lane's flip-flops are clocked 181.1 to 211.1 ps after its ``clk`` pin and its
+SRAMs 198.4 to 215.7 ps (run record clock-1).
+
 At the top, each clock gate is moved to the middle of the registers that it clocks
 before the tree is built, so that its gated branch starts among them. Left by its
 enable logic, one merge stage's gate stood 117 um from its registers and made them the
