@@ -9,8 +9,13 @@ the weight buffer takes the output at the east edge, with the clock entering at 
 south-west corner. The ports, registers and stream format are specified in *WDEC
 interface*, and the floorplan, clocking and budgets in *WDEC specification*.
 
-The measured figures below come from the sign-off of release 1.3 and the project's checks
-on the same layouts, which run record release-6 describes.
+The measured figures below come from release-7, the sign-off run of release 1.4 (commit
+1d84998), except those that need the project's checks or the eight-lane top's sign-off, which
+release-7 had not finished. These are still those of release-6 on the layouts of release 1.3:
+the clock table's pin counts, insertion delays and skews, the SDC view check's slack, the worst
+rail sum of lane and top, and the eight-lane top's flat insertion and skew, power and IR figures.
+Release 1.4 is not signed off, because the top's sign-off misses hold by 1.2 ps at the fast
+corner on three scan hops into the input skid buffer (*WDEC release notes*, section Open in 1.4).
 
 
 Views
@@ -52,7 +57,7 @@ rebuild the top.
        port
 
 The cell-usage reports of the release are kept in
-``runs/cells-wdec_lane.rpt``, ``runs/cells-wdec_top.rpt`` and ``runs/cells-wdec_top8.rpt``, written by ``scripts/cell_usage.py`` in release-6.
+``runs/cells-wdec_lane.rpt``, ``runs/cells-wdec_top.rpt`` and ``runs/cells-wdec_top8.rpt``, written by ``scripts/cell_usage.py`` in release-7.
 
 
 Instantiation
@@ -188,7 +193,7 @@ the pin's own layer. Inside the block the layers are used as follows.
      - Power only: the block's mesh, with the supply pins on M9. Keep chip signals off
        them over the block.
 
-The top's own wiring uses M1 to M7, most of it on M4, M2 and M6, and none of M8 or M9.
+The top's own wiring uses M1 to M7, most of it on M4, M6 and M2, and none of M8 or M9.
 
 
 Pins
@@ -210,13 +215,13 @@ order along the edge. ``<level>_pins.csv`` gives every pin's position and layer.
    * - ``s_axis_*``
      - west
      - M4, M6
-     - y 108.56 to 144.30
-     - ``tdata`` 294 bits on M4 and 218 on M6
+     - y 108.43 to 144.30
+     - ``tdata`` 296 bits on M4 and 216 on M6
    * - ``wb_*``
      - east
      - M4, M6
-     - y 113.87 to 150.16
-     - ``wb_valid`` on M4 at y = 121.45, ``wb_ready`` on M6 at y = 121.36
+     - y 109.45 to 145.93
+     - ``wb_valid`` on M4 at y = 132.20, ``wb_ready`` on M6 at y = 132.24
    * - ``clk``, ``rst_n``
      - south
      - M7
@@ -225,13 +230,13 @@ order along the edge. ``<level>_pins.csv`` gives every pin's position and layer.
    * - ``pclk``, ``presetn``
      - south
      - M7
-     - x 191.38 and 230.42
+     - x 191.38 and 192.14
      -
    * - ``apb_*``, ``irq``
      - south
      - M7
      - x 164.75 to 490.13
-     - ``apb_prdata`` x 233.5 to 239.1, ``apb_pwdata`` x 207.4 to 240.0, ``irq`` x 213.39
+     - ``apb_prdata`` x 226.4 to 245.1, ``apb_pwdata`` x 211.9 to 239.8, ``irq`` x 233.62
    * - ``scan_en``
      - south
      - M7
@@ -305,9 +310,9 @@ capacitances in fF, the units of the kit's Liberty.
 =========  ==============================================================================
 Level      Reference pins
 =========  ==============================================================================
-wdec_top   ``clk``: ``u_merge.g_column[2].u_stage.out_data[161]$_DFF_P_/CLK``,
-           ``pclk``: ``u_control.u_apb.prdata[9]$_DFFE_PP_/CLK``
-wdec_lane  ``clk``: ``u_decode.u_windows.pair_code[36]$_DFF_P_/CLK``
+wdec_top   ``clk``: ``u_merge.u_out.g_spare[1].data[153]$_DFF_P_/CLK``,
+           ``pclk``: ``u_control.u_apb.u_stage.g_word[4].g_byte[1].byte_value[7]$_DFF_P_/CLK``
+wdec_lane  ``clk``: ``u_beats.g_entry[2].g_part[5].part_data[40]$_DFF_P_/CLK``
 =========  ==============================================================================
 
 Sign-off picks the reference pin at each corner on its own, so at the fast corner its pin
@@ -345,12 +350,12 @@ registers and SRAM clock pins.
      - 54,414
      - 420.2 to 522.4 ps, skew 102.2 ps
      - 262.7 to 331.2 ps, skew 68.5 ps
-     - 522.2 / 402.4 / 334.4 ps
+     - 483.8 / 378.1 / 317.7 ps
    * - ``pclk``
      - 702
      - 188.4 to 196.8 ps, skew 8.3 ps
      - 110.8 to 117.5 ps, skew 6.7 ps
-     - 191.2 / 141.5 / 114.5 ps
+     - 180.2 / 133.3 / 108.4 ps
 
 The mean arrival is the one that the port budgets count from, as the sign-off command
 measured it at the top's registers. Balance the chip's clock tree so that the
@@ -477,10 +482,10 @@ outside the block's budget.
      - Sign-off
      - Limit
    * - Power at the workload, whole block
-     - 243.9 mW
+     - 243.99 mW
      -
    * - Power of one lane
-     - 37.80 mW
+     - 37.83 mW
      -
    * - Static IR drop in the lane
      - 0.69%
@@ -493,9 +498,9 @@ outside the block's budget.
      - 3%
 
 The power is taken at the typical corner over the sign-off workload
-(4,422.7 ns of simulated traffic). Of the whole block's
-power, the six lanes take 226.8 mW and the top's own
-logic 17.2 mW, 2.8 mW of it in the clock tree.
+(4,422.7 ns of simulated traffic). Of the whole block's power, the six lanes take
+226.99 mW. The top's own cells take 2.56 mW in the clock tree, 5.74 mW in the registers
+and 8.69 mW in the other cells.
 
 Sign-off counts each SRAM at the power of its Liberty view at the workload's activity and
 adds the 3 mW for each SRAM that the limits set (``power.macro_mw``). The lane's IR check
@@ -513,12 +518,12 @@ draws the same power at each SRAM. One lane's power splits as follows.
      - 40.9%
    * - Five SRAMs, 3 mW each added by the limits
      - 15.00 mW
-     - 39.7%
+     - 39.6%
    * - Lane logic
-     - 7.34 mW (clock tree 2.07, registers 3.10, other cells 2.17 mW)
-     - 19.4%
+     - 7.37 mW (clock tree 2.09, registers 3.10, other cells 2.18 mW)
+     - 19.5%
    * - Whole lane
-     - 37.80 mW
+     - 37.83 mW
      - 100%
 
 The top counts each lane at the power of the lane's own sign-off, so across the block the
@@ -612,7 +617,8 @@ with the same connections as above and ``test_scan_in[44:0]`` and
 ``test_scan_out[44:0]``. The source starts with 16 chunk credits. ``make views``
 builds its views in ``build/wdec_top8/views/`` under the file names of the table in
 `Views`_, with ``wdec_top8`` as the level, so both tops' views can stand in one library.
-Its measured figures below come from release-6 as well.
+Its pin positions below come from release-7, and its clock, power and IR figures from
+release-6.
 
 The die is 680.832 x 267.84 um (182,354 um², 2.54:1). The lanes stand in four columns
 with the same orientations as in the six-lane top, the upper row at y = 162.0 um and the
@@ -633,13 +639,13 @@ wide. There are no spine ends beyond the lanes.
    * - ``s_axis_*``
      - west
      - M4, M6
-     - y 109.46 to 146.70
+     - y 109.45 to 146.19
      -
    * - ``wb_*``
      - east
      - M4, M6
-     - y 117.26 to 153.49
-     - ``wb_valid`` on M4 at y = 136.33, ``wb_ready`` on M6 at y = 136.59
+     - y 117.71 to 153.90
+     - ``wb_valid`` on M4 at y = 135.95, ``wb_ready`` on M6 at y = 136.08
    * - ``clk``, ``rst_n``
      - south
      - M7
@@ -648,13 +654,13 @@ wide. There are no spine ends beyond the lanes.
    * - ``pclk``, ``presetn``
      - south
      - M7
-     - x 218.00 and 180.24
+     - x 228.88 and 202.77
      -
    * - ``apb_*``, ``irq``
      - south
      - M7
-     - x 171.28 to 335.63
-     - ``irq`` x 307.34
+     - x 171.28 to 335.25
+     - ``irq`` x 317.07
    * - ``scan_en``
      - south
      - M7

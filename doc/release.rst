@@ -2,6 +2,87 @@
 WDEC release notes
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 carries the RTL of release 1.3 with its two decode fixes, and clocks the lane's SRAMs
+with the lane's flip-flops, so that the project's flat timing check can pass at both tops. Release
+1.4 of WDEC is commit 1d84998, tagged ``v1.4``. Every level was laid out again from a clean
+checkout in release-7. It is not signed off, because the top's sign-off misses hold by 1.2 ps at
+the fast corner (see `Open in 1.4`_). The hand-off top is ``wdec_top``, with its views in
+``build/wdec_top/views/`` from ``make views``, and the eight-lane top ``wdec_top8`` keeps its
+views in ``build/wdec_top8/views/``.
+
+What 1.4 changes
+~~~~~~~~~~~~~~~~
+
+* In 1.3 the lane fed each SRAM's clock buffer from the input net of the nearest leaf buffer of
+  the tree. For one SRAM that net lay two levels from the root, ahead of clock gates, so it was
+  clocked 35 ps before the lane's earliest flip-flop. The others had a BUFx4f into their 25 fF
+  clock pin, which took 53 to 55 ps, and came up to 28 ps after the latest flip-flop. The lane's
+  timing view carries the latest SRAM as its ``max_clock_tree_path``, and each top balances its
+  own registers to it, so the tops' registers came last in the block.
+* Each SRAM clock buffer is now a BUFx12f, fed from the input net of the nearest leaf buffer that
+  clocks flip-flops, behind no clock gate, and whose input the clock reaches within 10 ps of the
+  median of all such leaf buffers (``flow/clock_tree.tcl``). The lane's clock pins span 34.6 ps
+  at the slow corner in place of 89.9 ps (``runs/clock-1.rst``).
+* The lane's placement ECO names no net, because the new lane layout has no V0.M1.AUX.3 marker.
+* The RTL, testbench, constraints and the tops' flow settings are those of 1.3.
+
+Figures
+~~~~~~~
+
+The figures come from the sign-off run release-7 of commit 1d84998 (``runs/release-7.rst``), and
+the flat ones from run clock-1 on layouts with the same sha256.
+
+==============================================  ==================  ==================
+Figure                                          1.4 top             1.4 eight-lane top
+==============================================  ==================  ==================
+Setup / hold, sign-off                          +34.8 / -1.2 ps     +0.4 / +2.2 ps
+Flat setup / hold, func                         +22.1 / +6.2 ps     +5.1 / +6.2 ps
+Flat ``clk`` insertion / skew                   492.4 / 65.4 ps     551.5 / 57.7 ps
+Static IR drop, top                             1.86%               1.84%
+Power at the workload (E)                       244.0 mW            not read
+Cell area                                       5,243.8 um2         not read
+Throughput, workload                            101.5%              not read
+==============================================  ==================  ==================
+
+The lane signs off at +28.5 ps setup and +8.8 ps hold with 37.83 mW, and its clock skew in
+sign-off is 28.4 ps.
+
+Open in 1.4
+~~~~~~~~~~~
+
+* The top's sign-off misses hold at the fast corner by 1.2 ps, in both modes, on three scan hops
+  from the first merge stage into the input skid buffer
+  (``u_merge.g_column[0].u_stage.out_data[192]`` to ``u_in_skid.head_data[342]``, 1.7 ps in
+  all), where the flow's own extraction gave every hold end at least 6.2 ps. Commit 0deefaa, after
+  the release, repairs the top's hold once more on the extracted wires to 9 ps in the placement
+  ECO stage. A sign-off run of its slack and corners checks alone (run top-eco-1) still found hold 0.3 ps short at the fast corner on two scan hops of the same kind (``u_merge.g_column[0].u_stage.out_data[340]`` to ``u_in_skid.head_data[63]``, 0.5 ps in all), which the flow's extraction reads at 9.1 ps or more, so the margin does not close them. Its layout has not been signed off in full from a clean checkout.
+* The eight-lane top's sign-off was still in its DRC check when the session that ran it ended,
+  so it is not signed off. Every other check passed, with setup +0.4 ps and hold +2.2 ps.
+* The record rows of the two tops were written by release-7 but not compared in a
+  ``--release`` run. The lane's was, and passed.
+* The items of 1.3, 1.2, 1.1 and 1.0 below hold, except the flat timing misses of 1.3, which
+  1.4 mends.
+
+Sign-off of 1.4
+~~~~~~~~~~~~~~~
+
+The sign-off run release-7 ran ``make signoff THREADS=6 SIGNOFF_CORES=7 SIGNOFF_ARGS=--record``
+in a clean clone of commit 1d84998 beside the locked limits, with an empty build folder and an
+empty ``HOME`` (``runs/release-7.rst``). It built all three levels, found no V0.M1.AUX.3 marker in
+any whole GDS, and signed them off, writing their rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS wdec_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL wdec_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The eight-lane top's sign-off was still in its DRC check, with every other check passed, when
+the session that ran it ended, and the project's checks did not run. The flat timing check passed
+at both tops on layouts with the same sha256 (run clock-1).
+``signoff run signoff/wdec_lane.toml --release`` on the same build then compared the lane's row
+and passed (SIGNOFF PASS wdec_lane: 29 passed, record 25 of 25).
+
 Release 1.3
 -----------
 

@@ -64,3 +64,6 @@ release-6,wdec_top,flat timing,0.0,0.0,6.1,-,-,-,-,-,runs/release-6.rst
 release-6,wdec_top8,flat timing,-16.8,-24.6,6.1,-,-,-,-,-,runs/release-6.rst
 clock-1,wdec_top,flat timing,22.1,0.0,6.2,-,-,-,-,-,runs/clock-1.rst
 clock-1,wdec_top8,flat timing,5.1,0.0,6.2,-,-,-,-,-,runs/clock-1.rst
+release-7,wdec_lane,sign-off,0.0,0.0,8.8,-,0,5950,-,-,runs/release-7.rst
+release-7,wdec_top,sign-off,0.0,0.0,-1.2,-,0,5244,-,-,runs/release-7.rst
+top-eco-1,wdec_top,sign-off slack,0.0,0.0,-0.3,-,-,-,-,-,runs/top-eco-1.rst

@@ -10,18 +10,18 @@ wdec_lane,bench_throughput_pct,101.5
 wdec_lane,bench_uniform3_throughput_pct,100
 wdec_lane,bench_uniform5_throughput_pct,100
 wdec_lane,bench_uniform7_throughput_pct,100
-wdec_lane,cell_area_um2,5925.75
+wdec_lane,cell_area_um2,5950.24
 wdec_lane,core_area_um2,15023.2
 wdec_lane,die_area_um2,16124.3
 wdec_lane,excepted_endpoints,0
 wdec_lane,exceptions,2
-wdec_lane,hold_slack_ns,0.008014
+wdec_lane,hold_slack_ns,0.008847
 wdec_lane,period_ns,0.909
-wdec_lane,power_mw,37.7974
-wdec_lane,setup_slack_ns,0.042545
+wdec_lane,power_mw,37.8323
+wdec_lane,setup_slack_ns,0.028489
 wdec_lane,synth_cells,29179
 wdec_lane,timed_endpoints,33810
-wdec_lane,wire_length_um,271710
+wdec_lane,wire_length_um,272511
 wdec_top,bench_cycles,4860
 wdec_top,bench_escapes_per_chunk,80
 wdec_top,bench_escapes_throughput_pct,130.39
@@ -33,19 +33,19 @@ wdec_top,bench_throughput_pct,101.5
 wdec_top,bench_uniform3_throughput_pct,100
 wdec_top,bench_uniform5_throughput_pct,100
 wdec_top,bench_uniform7_throughput_pct,100
-wdec_top,cell_area_um2,5222.16
+wdec_top,cell_area_um2,5243.8
 wdec_top,core_area_um2,167228
 wdec_top,die_area_um2,171168
 wdec_top,excepted_endpoints,2596
 wdec_top,exceptions,14
-wdec_top,hold_slack_ns,0.002868
+wdec_top,hold_slack_ns,-0.001159
 wdec_top,max_delays_ns,0.909
 wdec_top,period_ns,0.909
-wdec_top,power_mw,243.944
-wdec_top,setup_slack_ns,0.040818
-wdec_top,synth_cells,20229
+wdec_top,power_mw,243.989
+wdec_top,setup_slack_ns,0.034814
+wdec_top,synth_cells,20204
 wdec_top,timed_endpoints,37388
-wdec_top,wire_length_um,855214
+wdec_top,wire_length_um,860593
 wdec_top8,bench_cycles,5410
 wdec_top8,bench_escapes_per_chunk,80
 wdec_top8,bench_escapes_throughput_bound_pct,99.5
