@@ -56,7 +56,7 @@ Open in 1.4
 * The top's sign-off misses hold at the fast corner by 1.2 ps, in both modes, on three scan hops
   from the first merge stage into the input skid buffer
   (``u_merge.g_column[0].u_stage.out_data[192]`` to ``u_in_skid.head_data[342]``, 1.7 ps in
-  all), where the flow's own extraction gave every hold end at least 6.2 ps. Commit 0deefaa, after
+  all), where the flow's own extraction gave every hold end at least 6.2 ps. Commit 78ce398, after
   the release, repairs the top's hold once more on the extracted wires to 9 ps in the placement
   ECO stage. A sign-off run of its slack and corners checks alone (run top-eco-1) still found hold 0.3 ps short at the fast corner on two scan hops of the same kind (``u_merge.g_column[0].u_stage.out_data[340]`` to ``u_in_skid.head_data[63]``, 0.5 ps in all), which the flow's extraction reads at 9.1 ps or more, so the margin does not close them. Its layout has not been signed off in full from a clean checkout.
 * The eight-lane top's sign-off was still in its DRC check when the session that ran it ended,

@@ -70,7 +70,7 @@ mode alike::
 The path is a scan hop. Its launching register is clocked at 278.9 ps and the skid buffer's
 register at 350.1 ps at the fast corner, and the hold buffer already on it gives 23.7 ps. The
 flow's own extraction gave every hold end of the top at least 6.2 ps, against the flow's margin of
-6 ps, so the flow saw nothing to mend. Commit 0deefaa gives the placement ECO stage one more hold
+6 ps, so the flow saw nothing to mend. Commit 78ce398 gives the placement ECO stage one more hold
 repair on the extracted wires of the routed top, to a margin of 9 ps. In run top-eco-1 that
 mended the hop into ``head_data[342]``, but a slack-only sign-off still found two hops of the same
 kind 0.3 ps short.

@@ -3,7 +3,7 @@ top-eco-1: one more hold repair on the routed top
 
 release-7's sign-off of ``wdec_top`` missed hold at the fast corner by 1.2 ps on three scan hops
 from the first merge stage into the input skid buffer, where the flow's own extraction gave every
-hold end of the top at least 6.2 ps. Commit 0deefaa lets the placement ECO stage repair hold once
+hold end of the top at least 6.2 ps. Commit 78ce398 lets the placement ECO stage repair hold once
 more on the extracted wires of the routed database, to a margin given per level (9 ps for the top).
 The stage first routes with the level's layers, because without that the repair's own routing put
 2,246 um of wire below the lowest routing layer and the stage stopped.
