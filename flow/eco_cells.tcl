@@ -19,10 +19,12 @@ set eco_nets {
     wdec_top {}
 }
 
-# Hold margin of one more repair on the extracted wires of the routed top. Sign-off read three scan
-# hops from the first merge stage into the input skid buffer 1.2 ps short of hold at the fast corner,
-# where the flow's extraction gave every hold end of the top at least 6.2 ps (release-7), so the repair
-# aims 3 ps past the flow's margin.
+# Hold margin of one more repair on the extracted wires of the routed tops. Sign-off extracts each
+# straight wire as one resistor with its coupling at one end, where the flow's extraction splits it
+# every 50 ohms, so sign-off reads the long clock trunks to the input skid buffer's gates slower. On
+# the top of run top-eco-1 it read hold at the fast corner up to 12.0 ps thinner than the flow on hops
+# into u_in_skid, and 0.7 ps thinner on average. The repair aims 3 ps past that.
 set eco_hold_margin {
-    wdec_top 9
+    wdec_top 15
+    wdec_top8 15
 }
