@@ -61,8 +61,10 @@ Open in 1.4
   ECO stage. A sign-off run of its slack and corners checks alone (run top-eco-1) still found hold 0.3 ps short at the fast corner on two scan hops of the same kind (``u_merge.g_column[0].u_stage.out_data[340]`` to ``u_in_skid.head_data[63]``, 0.5 ps in all), which the flow's extraction reads at 9.1 ps or more, so the margin does not close them. Its layout has not been signed off in full from a clean checkout.
 * The eight-lane top's sign-off was still in its DRC check when the session that ran it ended,
   so it is not signed off. Every other check passed, with setup +0.4 ps and hold +2.2 ps.
-* The record rows of the two tops were written by release-7 but not compared in a
-  ``--release`` run. The lane's was, and passed.
+* The top's record row was written by release-7's failing sign-off, and the eight-lane top's rows
+  are still release-6's, from the layout of release 1.3. Neither was compared in a ``--release``
+  run of the 1.4 layouts. The lane's row was written by release-7 and compared, and passed. These
+  misses are on ``signoff/pending``.
 * The items of 1.3, 1.2, 1.1 and 1.0 below hold, except the flat timing misses of 1.3, which
   1.4 mends.
 
