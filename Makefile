@@ -49,7 +49,7 @@ $(STAMPS)/%.sha256: % FORCE
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 FORCE:
 
-FLOW_COMMON := $(call stamp,flow/common.tcl flow/platform.tcl $(STAGE_HOOK) $(REPAIR_HOOK)) $(DONT_USE)
+FLOW_COMMON := $(call stamp,flow/common.tcl flow/platform.tcl $(STAGE_HOOK) $(REPAIR_HOOK) $(DONT_USE))
 
 .PHONY: all synth place route final gds views equiv check-floorplan images sim signoff ci-flow ci-equiv ci-floorplan clean \
 	lane-synth lane-place lane-route lane-gds lane-views lane-equiv lane-check lane-image lane-signoff \
@@ -66,7 +66,7 @@ check-floorplan: lane-check top-check
 images: lane-image top-image top8-image
 
 # Approved cells
-$(CELLS)/dont_use.txt: scripts/cell_list.py
+$(CELLS)/dont_use.txt: $(call stamp,scripts/cell_list.py)
 	python3 scripts/cell_list.py $(CELLS)
 
 # GDS of a level from its final DEF: level, DEF, GDS, LEF and GDS of hardened blocks, and optionally the
@@ -80,7 +80,7 @@ endef
 # clocks, RTL, their GDS, and optionally the short name of its floorplan and grid scripts. A level is
 # rebuilt when the content of a block's views changes.
 define level_rules
-$(BUILD)/$(1)/synth/$(1).v: $(call stamp,$(8) constraints/$(1)_func.sdc tools/synth.tcl flow/platform.tcl) $$(DONT_USE) $(5)
+$(BUILD)/$(1)/synth/$(1).v: $(call stamp,$(8) constraints/$(1)_func.sdc tools/synth.tcl flow/platform.tcl $(DONT_USE)) $(5)
 	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,$(3),$(4),$(8))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $(call stamp,flow/$(or $(10),$(2))_floorplan.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(6)) $$(FLOW_COMMON)
