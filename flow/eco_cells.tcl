@@ -19,12 +19,13 @@ set eco_nets {
     wdec_top {}
 }
 
-# Hold margin of one more repair on the extracted wires of the routed tops. Sign-off extracts each
+# Hold margin of one more repair on the extracted wires of the routed top. Sign-off extracts each
 # straight wire as one resistor with its coupling at one end, where the flow's extraction splits it
 # every 50 ohms, so sign-off reads the long clock trunks to the input skid buffer's gates slower. On
 # the top of run top-eco-1 it read hold at the fast corner up to 12.0 ps thinner than the flow on hops
-# into u_in_skid, and 0.7 ps thinner on average. The repair aims 3 ps past that.
+# into u_in_skid, and 0.7 ps thinner on average. The repair aims 3 ps past that. The eight-lane top
+# has no such repair: its sign-off met hold by 2.2 ps on the same kind of hop, and the repair cost
+# the top 19 ps of setup, which the eight-lane top, at +0.4 ps in sign-off, does not have.
 set eco_hold_margin {
     wdec_top 15
-    wdec_top8 15
 }
