@@ -51,7 +51,7 @@ FORCE:
 
 FLOW_COMMON := $(call stamp,flow/common.tcl flow/platform.tcl $(STAGE_HOOK) $(REPAIR_HOOK) $(DONT_USE))
 
-.PHONY: all synth place route final gds views equiv check-floorplan images sim signoff ci-flow ci-equiv ci-floorplan clean \
+.PHONY: all synth place route final gds views equiv check-floorplan images sim signoff signoff-release ci-flow ci-equiv ci-floorplan clean \
 	lane-synth lane-place lane-route lane-gds lane-views lane-equiv lane-check lane-image lane-signoff \
 	top-synth top-place top-route top-gds top-views top-equiv top-check top-image top-signoff
 
@@ -203,6 +203,18 @@ signoff:
 	$(MAKE) top8-signoff || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-top8 || status=1; \
+	exit $$status
+
+# Release comparison: each level's sign-off with --release, on the build whose --record runs wrote
+# its rows of runs/signoff.csv, one level after another
+signoff-release:
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	for level in wdec_lane wdec_top wdec_top8; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/$$level-release \
+	        > $(BUILD)/signoff/$$level-release.log 2>&1 || status=1; \
+	    tail -n 1 $(BUILD)/signoff/$$level-release.log; \
+	done; \
 	exit $$status
 
 # Testbench on the RTL, one test at a time
