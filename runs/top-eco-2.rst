@@ -1,5 +1,5 @@
 top-eco-2: why sign-off reads the top's hold thinner than the flow
-=================================================================
+==================================================================
 
 After run top-eco-1, sign-off still found two scan hops into ``u_in_skid.head_data`` 0.3 ps short
 of hold at the fast corner, where the flow read at least 9.1 ps. The same database was then timed
@@ -20,7 +20,7 @@ down a long trunk, which are those into the input skid buffer, whose gates sit f
 
 =======================================  ===================  ===================
 Hold gap at the fast corner, func        top-eco-1 layout     top-eco-2 layout
-(flow minus sign-off SPEF, ends < 30 ps)
+(flow minus sign-off, ends < 30 ps)
 =======================================  ===================  ===================
 Ends in both lists                       5,131                5,084
 Largest gap                              12.0 ps              11.9 ps
