@@ -9,13 +9,10 @@ the weight buffer takes the output at the east edge, with the clock entering at 
 south-west corner. The ports, registers and stream format are specified in *WDEC
 interface*, and the floorplan, clocking and budgets in *WDEC specification*.
 
-The measured figures below come from release-7, the sign-off run of release 1.4 (commit
-1d84998), except those that need the project's checks or the eight-lane top's sign-off, which
-release-7 had not finished. These are still those of release-6 on the layouts of release 1.3:
-the clock table's pin counts, insertion delays and skews, the SDC view check's slack, the worst
-rail sum of lane and top, and the eight-lane top's flat insertion and skew, power and IR figures.
-Release 1.4 is not signed off, because the top's sign-off misses hold by 1.2 ps at the fast
-corner on three scan hops into the input skid buffer (*WDEC release notes*, section Open in 1.4).
+The measured figures below come from release-8, the sign-off run of release 1.5 (commit
+6557bc9), and from the project's checks in that run. The eight-lane top's power and IR figures
+come from its second sign-off run, since the first counted the lanes without their power
+(*WDEC release notes*, section Release 1.5).
 
 
 Views
@@ -57,7 +54,7 @@ rebuild the top.
        port
 
 The cell-usage reports of the release are kept in
-``runs/cells-wdec_lane.rpt``, ``runs/cells-wdec_top.rpt`` and ``runs/cells-wdec_top8.rpt``, written by ``scripts/cell_usage.py`` in release-7.
+``runs/cells-wdec_lane.rpt``, ``runs/cells-wdec_top.rpt`` and ``runs/cells-wdec_top8.rpt``, written by ``scripts/cell_usage.py`` in release-8.
 
 
 Instantiation
@@ -321,7 +318,10 @@ reads it in a fresh session with nothing but the view netlist, the slow-corner S
 kit's slow Liberty and, at the top, the lane's slow view. It fails on any error, warning
 or unresolved name, and times one input budget into a register. On the release layout
 the ``func`` view of the top timed
-``s_axis_tdata[37]`` to ``u_in_skid.head_data[37]`` with +39.0 ps of setup slack at the slow corner.
+``s_axis_tdata[95]`` to ``u_in_skid.head_data[95]`` with +16.2 ps of setup slack at the slow corner,
+and the ``func`` view of the eight-lane top timed ``s_axis_tdata[48]`` to
+``u_in_skid.head_data[48]`` 6.3 ps short. The view names the reference pin that the flow chose
+at the slow corner, while sign-off chooses its own and meets setup on that path by 0.4 ps.
 
 The Liberty views time every arc from the ``clk`` or ``pclk`` port, so they contain the
 block's insertion delay. Use them for the chip's timing, and the SDC views to see how the
@@ -333,7 +333,7 @@ Clocks
 
 ``clk`` runs at 909 ps (1.1 GHz) in the ``func`` mode and ``pclk`` at 10 ns. The two are
 asynchronous, and you need no phase relation between them. Both enter at the south edge,
-``clk`` at the south-west corner. The project's flat timing check in release-6, which reads
+``clk`` at the south-west corner. The project's flat timing check in release-8, which reads
 every lane with its own parasitics, gives these insertion delays from the port to the
 registers and SRAM clock pins.
 
@@ -348,21 +348,20 @@ registers and SRAM clock pins.
      - Mean arrival, slow / typical / fast
    * - ``clk``
      - 54,414
-     - 420.2 to 522.4 ps, skew 102.2 ps
-     - 262.7 to 331.2 ps, skew 68.5 ps
+     - 427.0 to 492.4 ps, skew 65.4 ps
+     - 269.5 to 321.1 ps, skew 51.6 ps
      - 483.8 / 378.1 / 317.7 ps
    * - ``pclk``
      - 702
-     - 188.4 to 196.8 ps, skew 8.3 ps
-     - 110.8 to 117.5 ps, skew 6.7 ps
+     - 173.6 to 184.3 ps, skew 10.7 ps
+     - 99.7 to 109.6 ps, skew 9.9 ps
      - 180.2 / 133.3 / 108.4 ps
 
 The mean arrival is the one that the port budgets count from, as the sign-off command
 measured it at the top's registers. Balance the chip's clock tree so that the
 registers on the other side of each port see their clock at the block's mean arrival.
 The limits are 595 ps of insertion and 100 ps of skew over the whole block at the slow
-corner. The skew above misses its limit by 2.2 ps, and that of the eight-lane top by 7.5 ps
-(*WDEC release notes*, section Open in 1.3).
+corner. The skew above meets its limit, as does that of the eight-lane top (57.7 ps).
 
 
 Resets
@@ -482,7 +481,7 @@ outside the block's budget.
      - Sign-off
      - Limit
    * - Power at the workload, whole block
-     - 243.99 mW
+     - 244.15 mW
      -
    * - Power of one lane
      - 37.83 mW
@@ -491,7 +490,7 @@ outside the block's budget.
      - 0.69%
      - 1.0%
    * - Static IR drop in the top, VDD / VSS
-     - 1.84% / 1.86%
+     - 1.85% / 1.86%
      - 2.0%
    * - Worst sum of lane and top, one rail
      - 2.54% (VSS)
@@ -499,8 +498,8 @@ outside the block's budget.
 
 The power is taken at the typical corner over the sign-off workload
 (4,422.7 ns of simulated traffic). Of the whole block's power, the six lanes take
-226.99 mW. The top's own cells take 2.56 mW in the clock tree, 5.74 mW in the registers
-and 8.69 mW in the other cells.
+226.99 mW. The top's own cells take 2.56 mW in the clock tree, 5.75 mW in the registers
+and 8.86 mW in the other cells.
 
 Sign-off counts each SRAM at the power of its Liberty view at the workload's activity and
 adds the 3 mW for each SRAM that the limits set (``power.macro_mw``). The lane's IR check
@@ -617,8 +616,7 @@ with the same connections as above and ``test_scan_in[44:0]`` and
 ``test_scan_out[44:0]``. The source starts with 16 chunk credits. ``make views``
 builds its views in ``build/wdec_top8/views/`` under the file names of the table in
 `Views`_, with ``wdec_top8`` as the level, so both tops' views can stand in one library.
-Its pin positions below come from release-7, and its clock, power and IR figures from
-release-6.
+Its pin positions and its clock, power and IR figures below come from release-8.
 
 The die is 680.832 x 267.84 um (182,354 um², 2.54:1). The lanes stand in four columns
 with the same orientations as in the six-lane top, the upper row at y = 162.0 um and the
@@ -675,16 +673,16 @@ wide. There are no spine ends beyond the lanes.
 The supply pins VDD and VSS are M9 straps (81 and 82 shapes). The port budgets, the
 constraints of both modes and the clock scheme are those of the six-lane top. The
 flat ``clk`` insertion and skew at the slow corner are
-578.5 ps and 107.5 ps.
+551.5 ps and 57.7 ps.
 
 The IR figures assume the derivative's own bump map: 14 columns by 5 rows on the
 50 um pitch, with the first pad centred at (15.2, 33.92) um and VDD and VSS alternating
 as in the six-lane map, so that every VDD pad lies over two VDD straps. Power at the
-workload is 333.5 mW for the whole block,
-302.4 mW of it in the eight lanes. The static IR
+workload is 330.9 mW for the whole block,
+302.7 mW of it in the eight lanes. The static IR
 drop of the top is 1.84% on VDD and on VSS against its
 2.0%, and with the lane's drop the worst rail is
-2.54% (VDD)
+2.53% (VDD)
 against the 3% of the two together.
 
 ``make checks-top8`` runs the project's checks on the eight-lane top. Its sign-off needs

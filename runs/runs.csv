@@ -68,3 +68,8 @@ release-7,wdec_lane,sign-off,0.0,0.0,8.8,-,0,5950,-,-,runs/release-7.rst
 release-7,wdec_top,sign-off,0.0,0.0,-1.2,-,0,5244,-,-,runs/release-7.rst
 top-eco-1,wdec_top,sign-off slack,0.0,0.0,-0.3,-,-,-,-,-,runs/top-eco-1.rst
 top-eco-2,wdec_top,sign-off slack,0.0,0.0,4.2,-,-,-,-,-,runs/top-eco-2.rst
+release-8,wdec_lane,sign-off,0.0,0.0,8.8,-,0,5950,-,-,runs/release-8.rst
+release-8,wdec_top,sign-off,0.0,0.0,4.2,-,0,5323,-,-,runs/release-8.rst
+release-8,wdec_top8,sign-off,0.0,0.0,2.2,-,0,6469,-,-,runs/release-8.rst
+release-8,wdec_top,flat timing,19.4,0.0,9.2,-,-,-,-,-,runs/release-8.rst
+release-8,wdec_top8,flat timing,5.1,0.0,6.2,-,-,-,-,-,runs/release-8.rst

@@ -33,19 +33,19 @@ wdec_top,bench_throughput_pct,101.5
 wdec_top,bench_uniform3_throughput_pct,100
 wdec_top,bench_uniform5_throughput_pct,100
 wdec_top,bench_uniform7_throughput_pct,100
-wdec_top,cell_area_um2,5243.8
+wdec_top,cell_area_um2,5322.94
 wdec_top,core_area_um2,167228
 wdec_top,die_area_um2,171168
 wdec_top,excepted_endpoints,2596
 wdec_top,exceptions,14
-wdec_top,hold_slack_ns,-0.001159
+wdec_top,hold_slack_ns,0.004233
 wdec_top,max_delays_ns,0.909
 wdec_top,period_ns,0.909
-wdec_top,power_mw,243.989
-wdec_top,setup_slack_ns,0.034814
+wdec_top,power_mw,244.154
+wdec_top,setup_slack_ns,0.018816
 wdec_top,synth_cells,20204
 wdec_top,timed_endpoints,37388
-wdec_top,wire_length_um,860593
+wdec_top,wire_length_um,861199
 wdec_top8,bench_cycles,5410
 wdec_top8,bench_escapes_per_chunk,80
 wdec_top8,bench_escapes_throughput_bound_pct,99.5
@@ -64,16 +64,16 @@ wdec_top8,bench_uniform5_throughput_bound_pct,99.5
 wdec_top8,bench_uniform5_throughput_pct,100
 wdec_top8,bench_uniform7_throughput_bound_pct,99.5
 wdec_top8,bench_uniform7_throughput_pct,100
-wdec_top8,cell_area_um2,7556.61
+wdec_top8,cell_area_um2,6469.38
 wdec_top8,core_area_um2,178274
 wdec_top8,die_area_um2,182354
 wdec_top8,excepted_endpoints,2596
 wdec_top8,exceptions,14
-wdec_top8,hold_slack_ns,0.005413
+wdec_top8,hold_slack_ns,0.00216
 wdec_top8,max_delays_ns,0.909
 wdec_top8,period_ns,0.909
-wdec_top8,power_mw,333.458
-wdec_top8,setup_slack_ns,0.013225
-wdec_top8,synth_cells,23934
+wdec_top8,power_mw,330.913
+wdec_top8,setup_slack_ns,0.000445
+wdec_top8,synth_cells,23929
 wdec_top8,timed_endpoints,44720
-wdec_top8,wire_length_um,1.23683e+06
+wdec_top8,wire_length_um,1.22458e+06
