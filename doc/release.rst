@@ -8,8 +8,8 @@ Release 1.5
 Release 1.5 carries the RTL of release 1.3 with its two decode fixes and the lane and eight-lane
 top of release 1.4, and repairs the top's hold once more on its routed wires, so that the top's
 sign-off meets hold at the fast corner. Release 1.5 of WDEC is commit 6557bc9, tagged ``v1.5``.
-Every level was laid out again from a clean checkout in release-8. It is not signed off yet, because the ``--release`` runs of the two tops had not ended at this
-commit, and the eight-lane top's only finished run failed its levels check (see `Open in 1.5`_). The hand-off top
+Every level was laid out again from a clean checkout in release-8. It is not signed off yet, because the eight-lane top's ``--release`` run had not ended at this
+commit, and its only finished run failed its levels check (see `Open in 1.5`_). The hand-off top
 is ``wdec_top``, with its views in ``build/wdec_top/views/`` from ``make views``, and the
 eight-lane top ``wdec_top8`` keeps its views in ``build/wdec_top8/views/``.
 
@@ -57,7 +57,7 @@ sign-off is 28.4 ps.
 Open in 1.5
 ~~~~~~~~~~~
 
-* The ``--release`` runs of the top and of the eight-lane top had not ended at this commit.
+* The eight-lane top's ``--release`` run had not ended at this commit.
 * The eight-lane top's ``--record`` run failed its levels check: it did not find the lane's
   passing report, which was in place, and a run of that check alone on the same build ten minutes
   later passed. The cause was not found. The row is on ``signoff/pending``.
@@ -86,7 +86,12 @@ V0.M1.AUX.3 found no marker over any whole GDS. ``signoff run signoff/wdec_lane.
 on the same build compared the lane's row and passed (SIGNOFF PASS wdec_lane: 29 passed, record
 25 of 25). The eight-lane top's first run counted the lanes without their power, because the
 lane's run had not yet written its report, and ``--record --only power,ir`` renewed its power
-row (330.9 mW). The project's checks passed, 14 of 14 and 9 of 9.
+row (330.9 mW). The project's checks passed, 14 of 14 and 9 of 9. The top's ``--release`` run
+then passed and compared its rows::
+
+    SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed 26 of 26 figures.
 
 Release 1.4
 -----------
