@@ -8,8 +8,8 @@ Release 1.5
 Release 1.5 carries the RTL of release 1.3 with its two decode fixes and the lane and eight-lane
 top of release 1.4, and repairs the top's hold once more on its routed wires, so that the top's
 sign-off meets hold at the fast corner. Release 1.5 of WDEC is commit 6557bc9, tagged ``v1.5``.
-Every level was laid out again from a clean checkout in release-8. It is not signed off yet, because the eight-lane top's ``--release`` run had not ended at this
-commit, and its only finished run failed its levels check (see `Open in 1.5`_). The hand-off top
+Every level was laid out again from a clean checkout in release-8. Every level signs off with ``--release``, and its record rows were compared on the build that
+wrote them. The hand-off top
 is ``wdec_top``, with its views in ``build/wdec_top/views/`` from ``make views``, and the
 eight-lane top ``wdec_top8`` keeps its views in ``build/wdec_top8/views/``.
 
@@ -57,10 +57,9 @@ sign-off is 28.4 ps.
 Open in 1.5
 ~~~~~~~~~~~
 
-* The eight-lane top's ``--release`` run had not ended at this commit.
 * The eight-lane top's ``--record`` run failed its levels check: it did not find the lane's
-  passing report, which was in place, and a run of that check alone on the same build ten minutes
-  later passed. The cause was not found. The row is on ``signoff/pending``.
+  passing report, which was in place. A run of that check alone on the same build ten minutes
+  later passed, as did the ``--release`` run. The cause was not found.
 * The top's sign-off meets hold by 4.2 ps where the flow reads 15.8 ps, because the two
   extractions differ on long wires. A change that lengthens the clock trunks to the input skid
   buffer can take more than the 15 ps margin.
@@ -91,7 +90,10 @@ then passed and compared its rows::
 
     SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The record check passed 26 of 26 figures.
+The record check passed 26 of 26 figures. The eight-lane top's ``--release`` run passed every
+check, levels included, and compared its rows (33 of 33)::
+
+    SIGNOFF PASS wdec_top8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.4
 -----------

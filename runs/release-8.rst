@@ -61,7 +61,7 @@ eight-lane top, power, IR  01:34 to 01:57  power and ir passed, 330.9 mW; its po
 checks, eight-lane top     01:57 to 02:02  9 passed, 0 failed, ir-split on the power run's
                                            report (top 1.841%, rail sum 2.534%)
 top ``--release``          01:13 to 03:15  SIGNOFF PASS wdec_top: 30 passed, record 26 of 26
-eight-lane top             01:57 to -      not ended at this commit
+eight-lane top             01:57 to 03:40  SIGNOFF PASS wdec_top8: 30 passed, record 33 of 33
 ``--release``
 =========================  ==============  ==================================================
 
@@ -138,8 +138,12 @@ The record rows
 The rows of ``runs/signoff.csv`` are those that release-8 wrote: the lane's, whose figures equal
 release-7's, the top's and the eight-lane top's from their ``--record`` runs, and the eight-lane
 top's power row from its ``--record --only power,ir`` run. The lane's ``--release`` run compared
-its row and passed (record 25 of 25), and the top's passed (record 26 of 26). The eight-lane
-top's ``--release`` run had not ended at this commit.
+its row and passed (record 25 of 25), as did the top's (26 of 26) and the eight-lane top's (33 of
+33), each judging every check again::
+
+    SIGNOFF PASS wdec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS wdec_top8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Not run or not checked
 ----------------------
